@@ -344,15 +344,17 @@ read 0 and are ignored on write. Reset values apply after ``rst_n``.
      - ``VERDICT_Q<q>``
      - RO
      - 0
-     - last allocation of quadrant ``q``: [2:0] verdict, [3] valid, [8:4] table
-       lines, [12:9] spare rows used, [16:13] spare columns used, [31:16]
-       sector
+     - last allocation of quadrant ``q``: [2:0] verdict, [7:3] table lines,
+       [11:8] spare rows used, [15:12] spare columns used, [31:16] sector
    * - 0x0C + ``q``
      - ``SEARCH_Q<q>``
      - RO
      - 0
      - last allocation of quadrant ``q``: [15:0] search cycles, [25:16] words
-       left to ECC
+       left to ECC, [31] an allocation of ``q`` has finished since reset
+
+The search cycles are ``256 n`` for a searched table of ``n`` lines, and 0 for
+an empty table and for ``ROWS_OVER``, ``COLS_OVER`` and ``TABLE_FULL``.
 
 Reads of ``TRIALS`` to ``SPARES`` return the shadow values. The active set is
 not readable, and the headers in the record show what each sector used. A write
@@ -409,6 +411,9 @@ Header
    * - H3
      - [55:48]
      - must-repair columns, 0 to 128
+
+H0 holds the trials value as programmed (0 meaning 16). The class totals of H3
+count all 256 rows, must-repair rows included, whatever the policy.
 
 Row summary
 ~~~~~~~~~~~
@@ -510,7 +515,9 @@ Spare entries
      - 0x3, quadrant, must-repair, column
 
 All other bits are 0. Rows come first in increasing order, then columns in
-increasing order.
+increasing order. The must-repair bit is set for the rows flagged in their
+summaries and the columns of the header's mask, and is 0 for needed rows, relief
+rows and searched columns.
 
 Closing word
 ~~~~~~~~~~~~

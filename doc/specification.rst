@@ -69,7 +69,9 @@ of words left to ECC must not exceed ``ecc_budget``.
 
 For example, with 1 spare row, 1 spare column and an ECC budget of 4, a 2x2
 cluster of fails at rows 10 and 11 and columns 3 and 4 is repaired by sparing
-column 3 and leaving two words (row 10 word 0 and row 11 word 0) to ECC.
+one of the two columns and leaving two words (row 10 word 0 and row 11 word 0)
+to ECC. The allocator below spares column 4, since its search leaves out the
+lowest columns first.
 
 Partition operation
 -------------------
@@ -249,18 +251,20 @@ the number of rows with two such words and ``n1`` the number with one. With
 that is, when the rows that are left over can bring the ECC words within the
 budget. The spare rows of a ``REPAIRED`` record are the must-repair rows, the
 needed rows, and as few relief rows as the budget needs. With ``r = ecc -
-ecc_budget``, the relief rows are the first ``k2 = min(n2, spare, ceil(r/2))``
-rows with two ECC words in increasing row order, then the first ``k1 = max(0, r
-- 2 k2)`` rows with one ECC word. Spare columns are the must-repair columns and
+ecc_budget``, there are none when ``r <= 0``. Otherwise the relief rows are the
+first ``k2 = min(n2, spare, ceil(r/2))`` rows with two ECC words in increasing
+row order, then the first ``k1 = max(0, r - 2 k2)`` rows with one ECC word. Spare columns are the must-repair columns and
 ``C``. The words left to ECC in the record are ``ecc - 2 k2 - k1``.
 
 Adding a column to ``C`` never turns a row from not needed into needed, and a
 row that is no longer needed frees a spare row that can take back up to two ECC
 words. Feasibility therefore never gets worse as columns are added, and the
-search ends with a set that is feasible whenever the full table is. It may still
-need more columns than ``cols_left``, since it leaves out the lowest columns
-first, and a saturated word hides its third fail. In both cases the verdict is
-``NO_REPAIR`` although a repair may exist, so the verdict is conservative. The
+search ends with a set that is feasible whenever the full table is. The verdict
+can still be ``NO_REPAIR`` although a repair exists, in three ways. The search
+may need more columns than ``cols_left``, since it leaves out the lowest columns
+first. A saturated word hides its third fail. A column whose fails are all alone
+in their words never enters the table, so a spare column is never spent to bring
+ECC within its budget. ``TABLE_FULL`` is conservative in the same sense. The
 reference model holds the engine's verdicts to an exhaustive search on small
 cases and lists where they differ.
 

@@ -1,0 +1,230 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reviewers who had no part in
+it and worked concrete cases through it. Each finding below is a failing case
+that was shown, with its severity, the fix now in the specification, and the
+test or run that covers it. A second pass over the plan added findings 15 to 20,
+and the change of the candidate table that followed from finding 18 was reviewed
+in the same way (finding 21).
+
+The last column says where each finding stands. "open" means that the test or
+run does not exist yet or has not passed. The results column of the runs
+(``runs/README.rst``) names the run that closed each item.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 18 7
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - 1
+     - The count and retention macros were cleared only by the classifier. A
+       gate-level run starts from all ones, so the first sector reads 15 in every
+       count, and a reset at trial 3 of 8 leaves counts that the next sector
+       adds to.
+     - high
+     - After every reset release the partition writes zero to all 256 rows of
+       its five macros, one row a cycle, before ``fv_ready`` rises.
+     - bench run ``reset_core`` (reset in mid-sector, then the whole case
+       against the model); gatesim from all ones
+     - open
+   * - 2
+     - The kit's fakeram model ORs each write into the row, so three fails give a
+       count of 7 and the row clear leaves it. ``fakeram7_128x64`` has only an
+       empty stub.
+     - high
+     - Own behavioural models of the three macros, in which a write replaces the
+       row, used by every simulation and named as the macros' models in
+       sign-off.
+     - bench runs ``review_a`` and ``settings`` (counts above 1, and one fail
+       map repeated over sectors, which fails if a clear is lost)
+     - open
+   * - 3
+     - Must-repair and table filling ignored ECC. Three columns with five single
+       fails each were marked must-repair and judged unrepairable although 15 ECC
+       words fix them, and 40 scattered single fails gave 80 lines.
+     - high
+     - A fail alone in its word is charged to ECC first, only lines that cross a
+       word with two or more fails (or a lone fail that ECC may not take) enter
+       the table, and a full table has a verdict of its own. Must-repair rules
+       mark only lines that every valid repair uses.
+     - model tests of scattered singles, the 2x2 cluster and the full table;
+       bench runs ``review_a`` and ``review_b``
+     - open
+   * - 4
+     - A row summary names only two fails per word, so the top could not correct
+       the column tallies once a row was taken. One bad row made all 128 columns
+       look failing, and four bad columns in one word left every row with a fail
+       the allocator could not place.
+     - high
+     - The partition classifies in two sweeps. The first finds the must-repair
+       rows and, from full tallies, the must-repair columns. The second
+       summarizes only the fails outside those columns.
+     - model tests of a bad row and of four bad columns in one word; bench run
+       ``review_a`` with the record and CRC against the model
+     - open
+   * - 5
+     - The top held each partition's tallies until the allocator reached its
+       quadrant, so partition 3 took nothing for about 13,000 cycles after a
+       sector.
+     - high
+     - The partition sends its header and summaries as soon as its receiver is
+       free, and only the second sweep waits.
+     - bench run ``workload``, interval over whole sectors with stalls
+     - open
+   * - 6
+     - At 50% fail density every column is must-repair and the verdict comes at
+       once, so the peak workload never had the allocator searching.
+     - medium
+     - The workload searches a sector that fills the candidate table while the
+       four partitions accumulate the next one at 50%.
+     - bench run ``workload``, ``FIGURE overlap_cycles`` non-zero, power window
+       limited to it
+     - open
+   * - 7
+     - Settings sampled once at the top mixed sectors. A new ECC budget written
+       during sector N reached quadrants 1 to 3 of sector N.
+     - medium
+     - Each partition samples the settings when it opens a sector and returns
+       them in its header, and the allocator uses those.
+     - bench run ``settings``
+     - open
+   * - 8
+     - A summary did not say which fails ECC may take. With hard fails kept from
+       ECC, rows 10 and 20 each with one hard and one soft fail could get a
+       wrong repair.
+     - medium
+     - Fail positions are given within the word, each with a bit that says
+       whether ECC may take it.
+     - model test of mixed classes; bench run ``review_b`` with the policy
+       written through the register port
+     - open
+   * - 9
+     - A word count saturated at 3 hides the third fail. Assuming the best lets
+       a word with two fails escape.
+     - medium
+     - A saturated word needs its row spared, and such verdicts are
+       conservative.
+     - model test of rows 60 and 61 with three fails in word 0; bench run
+       ``review_a``
+     - open
+   * - 10
+     - ``scan_enable`` reaches all four phases, 2.5 ns apart. With 2.5 ns of
+       input delay it missed setup at the next phase by about 0.5 ns in
+       capture, and a register for it would itself be shifted.
+     - high
+     - ``scan_enable`` changes within 1 ns after a ``shift_ph0`` edge and goes
+       from the pin to the scan flip-flops and clock gates without a register.
+     - capture timing at SS and FF on every scan-enable and clock-gate enable
+       pin; scan shift simulation from shift into one capture
+     - open
+   * - 11
+     - In the test modes the functional ports were timed on ``clk`` and
+       ``reg_clk``, while their registers run on the phases, which made the
+       register port an unbounded crossing.
+     - medium
+     - In the test modes ``fv<q>`` is timed on ``shift_ph<q>``, and the fuse and
+       register ports on ``shift_ph0``, each with that phase's mean arrival.
+     - sign-off timing and crossings in ``capture`` and ``shift`` at SS and FF;
+       ``signoff run --early`` in CI for the constraints
+     - open
+   * - 12
+     - Partitions of about 4:5 were planned to keep the block 2.4:1, but 2:3
+       partitions fit when the row of partitions is narrower than the block.
+     - high
+     - Partitions about 113 x 169 um (2:3 at 52%), block about 548 x 228 um with
+       about 30 um at each end.
+     - CI floorplan check on the placed partition and the top's outline
+     - open
+   * - 13
+     - Every fakeram input needs 50 ps of hold at every corner. At five BUFx2 a
+       pin, 690 partition inputs take 8.7% of the cell area.
+     - medium
+     - Hold repair may use the HB delay cells, and the macros are clocked no
+       later than the registers that drive them.
+     - hold-buffer area script on the routed partition and top
+     - open
+   * - 14
+     - One sweep a line is 256 reads plus latency and a dependent decision, so
+       at least 258 cycles a line.
+     - medium
+     - Each line's sweep starts right after the previous one and evaluates both
+       outcomes of the previous line's decision.
+     - ``FIGURE search_cycles_per_line`` in the workload (16 lines); a table of
+       24 lines needs a build with ``CAND_LINES`` = 24
+     - open
+   * - 15
+     - With hard fails kept from ECC, a quadrant with one hard fail at row 10,
+       column 5, and unused spares never offered that fail a line, since only
+       multi-fail words fed the table. So did 33 scattered singles against an
+       ECC budget of 32 with one free spare row.
+     - high
+     - A lone fail that ECC may not take puts its column into the table and
+       needs its row when no chosen column covers it. Spare rows left over
+       relieve ECC, two-word rows first.
+     - model tests of the lone hard fail and of 33 singles; bench run
+       ``review_b``
+     - open
+   * - 16
+     - The top had one header per quadrant and held only the second sweep, so
+       header N+1 (after about 770 cycles) replaced the settings and mask of
+       sector N while sector N was still searched.
+     - high
+     - ``sum_ready`` stays low from the first header word until the allocator
+       has written that quadrant's section of the previous sector.
+     - bench run ``order`` (sector N searched with a full table while sector
+       N+1 has other budgets)
+     - open
+   * - 17
+     - A fast quadrant's next sector could enter the current record, so a
+       record held quadrant 0 twice and quadrant 3 not at all.
+     - high
+     - Each quadrant is taken once per record, and a quadrant that finishes
+       early waits with its summaries held.
+     - bench run ``order``
+     - open
+   * - 18
+     - Columns 0 and 1 failing together over rows 0 to 19 (4 spare rows, 1 spare
+       column, ECC budget 64) are repairable with either column, but a table of
+       rows and columns needs 22 lines against 16. With three such columns and 2
+       spare columns every word saturates.
+     - high
+     - The table holds columns only, and the rows follow from the chosen columns
+       (finding 21). The saturated variant stays conservative.
+     - model tests of both variants; the saturated one is a listed miss
+     - open
+   * - 19
+     - The phase generator had no defined start, so the tester could not know
+       which ``clk`` edge starts ``shift_ph0`` and could load every chain one bit
+       off.
+     - high
+     - The counter is held at zero while the synchronized ``test_mode`` is low,
+       so the first ``shift_ph0`` edge follows the third ``clk`` edge with
+       ``test_mode`` high.
+     - scan shift simulation that starts from ``test_mode`` rising
+     - open
+   * - 20
+     - A trial-count write between quadrant 0's and quadrant 1's first vector of
+       sector 5 gave the two quadrants different settings, and multi-register
+       settings could be sampled half written.
+     - medium
+     - Settings go into a shadow set with a commit. A commit applies from the
+       first sector that no quadrant has opened, found under ``cfg_hold``.
+     - bench runs ``settings`` and ``regs``
+     - open
+   * - 21
+     - Review of the column-only table. The search decides columns alone, and
+       for each column set the needed rows, ECC words and relief rows follow
+       exactly. Reverse deletion in column order can end with more columns than
+       spare columns where another order would fit, and then says
+       ``NO_REPAIR``.
+     - low
+     - Accepted as a conservative verdict. The model counts such cases against
+       the exhaustive search on random sectors.
+     - model soundness test on random sectors
+     - open
