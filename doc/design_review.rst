@@ -222,7 +222,9 @@ run does not exist yet or has not passed. The results column of the runs
        for each column set the needed rows, ECC words and relief rows follow
        exactly. Reverse deletion in column order can end with more columns than
        spare columns where another order would fit, and then says
-       ``NO_REPAIR``.
+       ``NO_REPAIR``. A column whose fails are all alone in their words never
+       enters the table, so a spare column is never spent to relieve ECC (10
+       of 300 random sectors in the model tests).
      - low
      - Accepted as a conservative verdict. The model counts such cases against
        the exhaustive search on random sectors.

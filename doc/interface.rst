@@ -258,6 +258,11 @@ valid and the data unchanged until the word is transferred, except in reset. The
 receiver may raise and drop ready in any cycle. Ready may depend on nothing but
 the receiver's registers.
 
+Both ends of the summary link register what they receive, so the partition
+learns only one cycle later that a word was taken. The top therefore never holds
+``sum_ready`` high in two consecutive cycles, and the link carries at most one
+word every two cycles, which is the rate of the second sweep.
+
 ``fv<q>_*`` is the exception on the sending side. The test controller may
 change or withdraw a vector that has not been taken, since the partition reads
 the port only in cycles in which ``fv<q>_ready`` is high.
@@ -281,7 +286,9 @@ The master holds ``reg_req`` low while ``reg_rst_n`` is low.
 ``reg_req`` is synchronized into the core clock by two flip-flops, and the
 core's acknowledge back into ``reg_clk`` by two more. An access takes about four
 ``reg_clk`` cycles from request to acknowledge and two more to the end of the
-acknowledge.
+acknowledge. After ``reg_rst_n`` the port arms itself only once it has seen the
+core's acknowledge low, so the first access after that reset takes about three
+``reg_clk`` cycles more.
 
 Registers
 ---------

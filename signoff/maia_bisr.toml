@@ -1,6 +1,27 @@
 include = "signoff/maia_bisr.limits.toml"
 design = "designs/maia_bisr.json"
 
+# Modes and port budgets
+[[mode]]
+name = "func"
+sdc = ["constraints/maia_bisr_func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/maia_bisr_capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/maia_bisr_shift.sdc"]
+
+# The chains do not shift in func, but their ports keep the test modes' 1 ns
+# so that none is left unconstrained once they are stitched.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]

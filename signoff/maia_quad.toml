@@ -1,6 +1,53 @@
 include = "signoff/maia_quad.limits.toml"
 design = "designs/maia_quad.json"
 
+# Modes and port budgets
+[[mode]]
+name = "func"
+sdc = ["constraints/maia_quad_func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/maia_quad_capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/maia_quad_shift.sdc"]
+
+# Port budgets of the partition, as in flow/maia_quad/budgets.tcl.
+# Fail-vector port: the block's 450 ps plus the top's port buffer and a short wire.
+[[timing.port]]
+name = ["fv_*"]
+modes = ["func"]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.48]
+
+# Links to the top, registered at both ends: a top register's clock-to-output
+# (or setup) and about 150 um of wire.
+[[timing.port]]
+name = ["rst_n", "sum_*", "cfg_*", "stat_*"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# Every port in the test modes, against the partition's own phase.
+[[timing.port]]
+name = ["*"]
+modes = ["capture", "shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
