@@ -201,7 +201,7 @@ macro in sweeps of 256 rows, one row a cycle.
 
 1. Must-repair lines. The must-repair rows (flag in the summary) and columns
    (mask in the header) are spared first. With ``rows_left = spare_rows -
-   must_rows`` and ``cols_left = spare_cols - must_cols``, a negative
+   must_rows`` (the count in H0) and ``cols_left = spare_cols - must_cols``, a negative
    ``rows_left`` gives the verdict ``ROWS_OVER`` and then a negative
    ``cols_left`` gives ``COLS_OVER``.
 2. Table fill sweep. In every row that is not must-repair, each word with a

@@ -1,0 +1,148 @@
+SHELL = /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+PYTHON    ?= python3
+BUILD     ?= build/flow
+RUN_LIMIT ?= 3600
+
+export FLOW_HOME NUM_CORES
+export MAIA_ROOT     := $(CURDIR)
+export FLOW_SCRIPTS  := $(CURDIR)/flow/scripts
+export PIN_ORDER     := $(CURDIR)/flow/pins/north_order.txt
+
+STAGES = synth floorplan pdn scan place
+
+.PHONY: help count-slice place $(foreach s,$(STAGES) global-place detail-place abstract image,$(s)-quad $(s)-bisr) check-floorplan
+
+help:
+	@echo "make place                  both levels through detailed placement"
+	@echo "make <stage>-quad|-bisr     stage = $(STAGES) global-place detail-place image"
+	@echo "make abstract-quad          LEF and Liberty of the placed partition"
+	@echo "make check-floorplan        hold the placed partition to the floorplan plan"
+	@echo "NUM_CORES=$(NUM_CORES)"
+
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py
+
+# Count slice alone, synthesized like the partition and timed at SS
+SLICE_RUN = $(CURDIR)/$(BUILD)/count_slice
+count-slice:
+	mkdir -p $(SLICE_RUN)
+	printf 'create_clock -name clk -period 1000 [get_ports clk]\n' >$(SLICE_RUN)/clock.sdc
+	timeout $(RUN_LIMIT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+		DESIGN_CONFIG=$(CURDIR)/flow/maia_quad/config.mk DESIGN_NAME=maia_quad_count_slice \
+		DESIGN_NICKNAME=count_slice WORK_HOME=$(SLICE_RUN) SDC_FILE=$(SLICE_RUN)/clock.sdc \
+		VERILOG_FILES="$(CURDIR)/rtl/maia_quad_count_slice.sv $(CURDIR)/rtl/maia_sram_256x128.sv" \
+		SKIP_REPORT_METRICS=1 NUM_CORES=$(NUM_CORES) \
+		$(SLICE_RUN)/results/asap7/count_slice/base/1_2_yosys.v
+	cd $(SLICE_RUN) && SLICE_NETLIST=results/asap7/count_slice/base/1_2_yosys.v ASAP7_USE_VT="LVT RVT SLVT" \
+		timeout 600 sta -no_init -exit $(FLOW_SCRIPTS)/count_slice_sta.tcl | tee count_slice.rpt
+
+ifndef DESIGN
+
+place: place-quad place-bisr
+
+# Front targets, one inner make per level
+quad_DESIGN = maia_quad
+bisr_DESIGN = maia_bisr
+level = $($(lastword $(subst -, ,$@))_DESIGN)
+stage = $(patsubst %-$(lastword $(subst -, ,$@)),%,$@)
+
+# Every stage of the top after synthesis reads the partition's abstract.
+abstract_for = $(if $(and $(filter maia_bisr,$(level)),$(filter-out synth,$(stage))),QUAD_ABSTRACT=$(CURDIR)/$(BUILD)/maia_quad/abstract)
+
+$(foreach s,$(STAGES) global-place detail-place abstract image,$(s)-quad $(s)-bisr):
+	$(MAKE) --no-print-directory DESIGN=$(level) $(abstract_for) $(stage)
+
+# The top's floorplan needs the partition's abstract.
+$(foreach s,floorplan pdn scan place global-place detail-place image,$(s)-bisr): abstract-quad
+
+else
+
+include flow/$(DESIGN)/config.mk
+
+RUN       = $(CURDIR)/$(BUILD)/$(DESIGN)
+export RUN_DIR := $(RUN)
+export DESIGN_NAME
+
+# Placement is judged with the func SDC of the constraints folder once it
+# exists, and until then with a clock-only SDC of our own.
+FUNC_SDC := $(firstword $(wildcard $(CURDIR)/constraints/$(DESIGN)_func.sdc) $(RUN)/clock_only.sdc)
+export FUNC_SDC
+
+OPENROAD = cd $(RUN) && timeout $(RUN_LIMIT) openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+# Clock-only constraints
+define CLOCK_ONLY_SDC
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+$(if $(filter maia_bisr,$(DESIGN)),create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 300 [get_clocks reg_clk]
+set_clock_groups -asynchronous -group clk -group reg_clk)
+set_timing_derate -late -cell_delay 1.1 [get_lib_cells fakeram*]
+endef
+
+$(RUN):
+	mkdir -p $@
+
+$(RUN)/clock_only.sdc: | $(RUN)
+	$(file >$@,$(CLOCK_ONLY_SDC))
+
+# Synthesis
+# ORFS reads a clock-only SDC here because it copies the SDC into its results
+# folder, where the files that the func SDC sources are not found. The slang
+# frontend leaves the generate variables of a black box as parameters on its
+# instances, which OpenROAD cannot read, so they are stripped.
+ORFS_WORK = $(RUN)/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/$(DESIGN)/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(DESIGN)/config.mk WORK_HOME=$(ORFS_WORK) \
+	SDC_FILE=$(RUN)/clock_only.sdc NUM_CORES=$(NUM_CORES) SKIP_REPORT_METRICS=1
+
+$(RUN)/1_synth.v: $(VERILOG_FILES) flow/$(DESIGN)/config.mk $(RUN)/clock_only.sdc | $(RUN)
+	rm -rf $(ORFS_WORK)
+	timeout $(RUN_LIMIT) $(ORFS) $(ORFS_RESULTS)/1_2_yosys.v
+	perl -0pe "s/maia_quad\s*#\((?:\s*\.\w+\(\d+'[bdh][0-9a-fA-F]+\),?)*\s*\)/maia_quad/g" $(ORFS_RESULTS)/1_2_yosys.v >$@
+	cp $(ORFS_WORK)/reports/asap7/$(DESIGN)/base/synth_stat.txt $(RUN)/synth_stat.txt
+
+# Floorplan to detailed placement, one database a stage
+$(RUN)/2_floorplan.odb: $(RUN)/1_synth.v $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/setup.tcl $(PIN_ORDER) flow/$(DESIGN)/config.mk
+	$(OPENROAD) $(FLOW_SCRIPTS)/floorplan.tcl 2>&1 | tee floorplan.log; test $${PIPESTATUS[0]} -eq 0
+
+$(RUN)/3_pdn.odb: $(RUN)/2_floorplan.odb $(FLOW_SCRIPTS)/pdn.tcl
+	$(OPENROAD) $(FLOW_SCRIPTS)/pdn.tcl 2>&1 | tee pdn.log; test $${PIPESTATUS[0]} -eq 0
+
+$(RUN)/4_scan.odb: $(RUN)/3_pdn.odb $(FLOW_SCRIPTS)/scan.tcl
+	$(OPENROAD) $(FLOW_SCRIPTS)/scan.tcl 2>&1 | tee scan.log; test $${PIPESTATUS[0]} -eq 0
+
+$(RUN)/5_global_place.odb: $(RUN)/4_scan.odb $(FLOW_SCRIPTS)/global_place.tcl $(FLOW_SCRIPTS)/setup.tcl $(FUNC_SDC)
+	$(OPENROAD) $(FLOW_SCRIPTS)/global_place.tcl 2>&1 | tee global_place.log; test $${PIPESTATUS[0]} -eq 0
+
+$(RUN)/6_detail_place.odb: $(RUN)/5_global_place.odb $(FLOW_SCRIPTS)/detail_place.tcl
+	$(OPENROAD) $(FLOW_SCRIPTS)/detail_place.tcl 2>&1 | tee detail_place.log; test $${PIPESTATUS[0]} -eq 0
+
+# Abstract of the placed partition, one corner a session
+ABSTRACT_DIR = $(RUN)/abstract
+$(ABSTRACT_DIR)/maia_quad.lef: $(RUN)/6_detail_place.odb $(FUNC_SDC) $(FLOW_SCRIPTS)/abstract.tcl
+	@mkdir -p $(ABSTRACT_DIR)
+	cd $(RUN) && LIB_CORNER=SS ABSTRACT_LEF=1 timeout $(RUN_LIMIT) openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(FLOW_SCRIPTS)/abstract.tcl 2>&1 | tee abstract_slow.log; test $${PIPESTATUS[0]} -eq 0
+	cd $(RUN) && LIB_CORNER=FF timeout $(RUN_LIMIT) openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(FLOW_SCRIPTS)/abstract.tcl 2>&1 | tee abstract_fast.log; test $${PIPESTATUS[0]} -eq 0
+
+$(RUN)/6_detail_place.png: $(RUN)/6_detail_place.odb $(FLOW_SCRIPTS)/image.tcl
+	cd $(RUN) && timeout 600 openroad -no_init -no_splash -exit $(FLOW_SCRIPTS)/image.tcl >image.log 2>&1 \
+		|| { cat image.log; exit 1; }
+	@ls -l $@
+
+.PHONY: synth floorplan pdn scan global-place detail-place place abstract image
+synth:        $(RUN)/1_synth.v
+floorplan:    $(RUN)/2_floorplan.odb
+pdn:          $(RUN)/3_pdn.odb
+scan:         $(RUN)/4_scan.odb
+global-place: $(RUN)/5_global_place.odb
+detail-place: $(RUN)/6_detail_place.odb
+place:        $(RUN)/6_detail_place.odb
+abstract:     $(ABSTRACT_DIR)/maia_quad.lef
+image:        $(RUN)/6_detail_place.png
+
+endif

@@ -1,0 +1,21 @@
+source $::env(FLOW_SCRIPTS)/setup.tcl
+
+load_stage 4_scan.odb
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# The platform's clock wire model is 51 ohm/um, M5 has 19.
+set_wire_rc -clock -layer M5
+
+# Timing-driven placement at SS
+global_placement -timing_driven -density $::env(PLACE_DENSITY) \
+  -pad_left 1 -pad_right 1
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0 -max_passes 20
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+
+write_db 5_global_place.odb

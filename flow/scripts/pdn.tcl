@@ -1,0 +1,66 @@
+source $::env(FLOW_SCRIPTS)/setup.tcl
+
+read_db 2_floorplan.odb
+set halo $::env(MACRO_HALO)
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+if {$design eq "maia_quad"} {
+
+  # Rails to M6, supply pins on the M6 straps
+  define_pdn_grid -name core -voltage_domains CORE -pins $::env(PDN_PIN_LAYER)
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.5
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.5
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+
+  # Macro supply pins on M4 under the M5 straps
+  define_pdn_grid -name macros -macro -cells fakeram_256x128 -voltage_domains CORE \
+    -halo "$halo $halo $halo $halo"
+  add_pdn_connect -grid macros -layers {M4 M5}
+
+} else {
+
+  # Bumps of each rail on a 50 um grid, VSS offset by half a pitch in x and y.
+  # VDD bumps sit at (25, 25) + 50 um steps, so the M8 and M9 straps are
+  # centred there and VSS straps 25 um further on.
+  set bump_pitch $::env(BUMP_PITCH)
+  set bump_strap 1.6
+  set bump_offset [expr {$bump_pitch / 2 - $bump_strap / 2}]
+  set bump_spacing [expr {$bump_pitch / 2 - $bump_strap}]
+
+  define_pdn_grid -name core -voltage_domains CORE -pins M9
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.5
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.5
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {5.0 - 0.544}] -pitch 10.0 -offset 2.5
+  add_pdn_stripe -grid core -layer M8 -width $bump_strap -spacing $bump_spacing -pitch $bump_pitch -offset $bump_offset
+  add_pdn_stripe -grid core -layer M9 -width $bump_strap -spacing $bump_spacing -pitch $bump_pitch -offset $bump_offset
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+  # The default via arrays break V6 and V8 spacing above M6.
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+  # Partitions join from their M6 pins
+  define_pdn_grid -name partitions -macro -cells maia_quad -voltage_domains CORE \
+    -halo "$halo $halo $halo $halo"
+  add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+
+  define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeram7_128x64} -voltage_domains CORE \
+    -halo "$halo $halo $halo $halo"
+  add_pdn_connect -grid macros -layers {M4 M5}
+}
+
+pdngen
+
+write_db 3_pdn.odb
