@@ -12,16 +12,34 @@ export PIN_ORDER     := $(CURDIR)/flow/pins/north_order.txt
 
 STAGES = synth floorplan pdn scan place
 
-.PHONY: help count-slice place $(foreach s,$(STAGES) global-place detail-place abstract image,$(s)-quad $(s)-bisr) check-floorplan
+.PHONY: help test test-function test-flow count-slice place $(foreach s,$(STAGES) global-place detail-place abstract image gate stitch,$(s)-quad $(s)-bisr) check-floorplan
 
 help:
 	@echo "make place                  both levels through detailed placement"
 	@echo "make <stage>-quad|-bisr     stage = $(STAGES) global-place detail-place image"
 	@echo "make abstract-quad          LEF and Liberty of the placed partition"
 	@echo "make check-floorplan        hold the placed partition to the floorplan plan"
+	@echo "make test                   the checks that CI runs"
 	@echo "NUM_CORES=$(NUM_CORES)"
 
 check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py
+
+# Test command of CI: the function checks and the flow side by side, then
+# the model's and the flow's own tests
+SIGNOFF_CORES ?= 8
+test:
+	$(MAKE) --no-print-directory -j2 test-function test-flow
+	$(PYTHON) -m pytest -q tests
+
+test-function:
+	signoff run signoff/maia_quad.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_maia_quad
+	signoff run signoff/maia_bisr.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_maia_bisr
+
+test-flow:
+	$(MAKE) --no-print-directory detail-place-quad abstract-quad synth-bisr
+	signoff run signoff/maia_quad.toml --early $(BUILD)/maia_quad/5_global_place.odb --out build/signoff/early_maia_quad
+	signoff run signoff/maia_bisr.toml --early $(BUILD)/maia_bisr/1_synth.v --out build/signoff/early_maia_bisr
 	$(PYTHON) scripts/check_floorplan.py
 
 # Count slice alone, synthesized like the partition and timed at SS
@@ -51,7 +69,7 @@ stage = $(patsubst %-$(lastword $(subst -, ,$@)),%,$@)
 # Every stage of the top after synthesis reads the partition's abstract.
 abstract_for = $(if $(and $(filter maia_bisr,$(level)),$(filter-out synth,$(stage))),QUAD_ABSTRACT=$(CURDIR)/$(BUILD)/maia_quad/abstract)
 
-$(foreach s,$(STAGES) global-place detail-place abstract image,$(s)-quad $(s)-bisr):
+$(foreach s,$(STAGES) global-place detail-place abstract image gate stitch,$(s)-quad $(s)-bisr):
 	$(MAKE) --no-print-directory DESIGN=$(level) $(abstract_for) $(stage)
 
 # The top's floorplan needs the partition's abstract.
@@ -122,6 +140,15 @@ $(RUN)/5_global_place.odb: $(RUN)/4_scan.odb $(FLOW_SCRIPTS)/global_place.tcl $(
 $(RUN)/6_detail_place.odb: $(RUN)/5_global_place.odb $(FLOW_SCRIPTS)/detail_place.tcl
 	$(OPENROAD) $(FLOW_SCRIPTS)/detail_place.tcl 2>&1 | tee detail_place.log; test $${PIPESTATUS[0]} -eq 0
 
+# Scan chains stitched by location
+$(RUN)/7_stitch.odb: $(RUN)/6_detail_place.odb $(FLOW_SCRIPTS)/stitch.tcl
+	$(OPENROAD) $(FLOW_SCRIPTS)/stitch.tcl 2>&1 | tee stitch.log; test $${PIPESTATUS[0]} -eq 0
+
+# Stage gate alone, on the globally placed database
+GATE_DB ?= 5_global_place.odb
+gate:
+	cd $(RUN) && GATE_DB=$(GATE_DB) timeout 900 openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(FLOW_SCRIPTS)/gate_check.tcl
+
 # Abstract of the placed partition, one corner a session
 ABSTRACT_DIR = $(RUN)/abstract
 $(ABSTRACT_DIR)/maia_quad.lef: $(RUN)/6_detail_place.odb $(FUNC_SDC) $(FLOW_SCRIPTS)/abstract.tcl
@@ -134,7 +161,7 @@ $(RUN)/6_detail_place.png: $(RUN)/6_detail_place.odb $(FLOW_SCRIPTS)/image.tcl
 		|| { cat image.log; exit 1; }
 	@ls -l $@
 
-.PHONY: synth floorplan pdn scan global-place detail-place place abstract image
+.PHONY: synth floorplan pdn scan global-place detail-place place abstract image gate stitch
 synth:        $(RUN)/1_synth.v
 floorplan:    $(RUN)/2_floorplan.odb
 pdn:          $(RUN)/3_pdn.odb
@@ -144,5 +171,6 @@ detail-place: $(RUN)/6_detail_place.odb
 place:        $(RUN)/6_detail_place.odb
 abstract:     $(ABSTRACT_DIR)/maia_quad.lef
 image:        $(RUN)/6_detail_place.png
+stitch:       $(RUN)/7_stitch.odb
 
 endif

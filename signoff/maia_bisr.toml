@@ -34,6 +34,13 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
 
+# The partition, hardened once and placed four times; views from the placed
+# partition until it is routed
+[[macro]]
+name = "maia_quad"
+lef = "build/flow/maia_quad/abstract/maia_quad.lef"
+lib = { slow = "build/flow/maia_quad/abstract/maia_quad_slow.lib", fast = "build/flow/maia_quad/abstract/maia_quad_fast.lib" }
+
 [[inserted]]
 hold = { test_mode = 0, scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]

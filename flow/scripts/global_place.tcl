@@ -14,8 +14,13 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0 -max_passes 20
 
+# Repair buffers need their supplies
+connect_supplies
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns -max
+
+source $::env(FLOW_SCRIPTS)/gate.tcl
 
 write_db 5_global_place.odb

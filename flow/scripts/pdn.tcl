@@ -3,9 +3,7 @@ source $::env(FLOW_SCRIPTS)/setup.tcl
 read_db 2_floorplan.odb
 set halo $::env(MACRO_HALO)
 
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
+connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 if {$design eq "maia_quad"} {

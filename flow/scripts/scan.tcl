@@ -68,9 +68,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
+connect_supplies
 puts "scan: $swapped flops swapped to SDFH, $kept left as DFFHQN by SCAN_EXCLUDE"
 
 write_db 4_scan.odb

@@ -35,10 +35,16 @@ proc read_libs {corner} {
 proc load_stage {odb {corner SS}} {
   read_libs $corner
   read_db $odb
+
+  # The stage gate reads what the SDC reported
+  sta::redirect_string_begin
   read_sdc $::env(FUNC_SDC)
-  # scan_enable stays free in the flow. Held at 0 by case analysis, its net
-  # to every SDFH is never buffered and shift paths get no repair.
-  unset_case_analysis [get_ports scan_enable]
+  set ::sdc_log [sta::redirect_string_end]
+  puts $::sdc_log
+  # scan_enable and test_mode stay free in the flow. Held by case analysis,
+  # their nets are never buffered (test_mode runs to all six clock muxes)
+  # and shift paths get no repair. The stage gate holds them again.
+  unset_case_analysis [get_ports {scan_enable test_mode}]
   source $::platform_dir/setRC.tcl
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -53,4 +59,11 @@ proc dbu {value} {
 
 proc snap {value grid} {
   return [expr {round($value / $grid) * $grid}]
+}
+
+# Supplies of every cell, new ones included
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
 }
