@@ -75,6 +75,12 @@ $(foreach s,$(STAGES) global-place detail-place abstract image gate stitch,$(s)-
 # The top's floorplan needs the partition's abstract.
 $(foreach s,floorplan pdn scan place global-place detail-place image,$(s)-bisr): abstract-quad
 
+# Clock tree to GDS
+ROUTE_STAGES = cts global-route detail-route final route
+.PHONY: $(foreach s,$(ROUTE_STAGES),$(s)-quad $(s)-bisr)
+$(foreach s,$(ROUTE_STAGES),$(s)-quad $(s)-bisr):
+	$(MAKE) --no-print-directory DESIGN=$(level) $(abstract_for) $(stage)
+
 else
 
 include flow/$(DESIGN)/config.mk
@@ -134,7 +140,7 @@ $(RUN)/3_pdn.odb: $(RUN)/2_floorplan.odb $(FLOW_SCRIPTS)/pdn.tcl
 $(RUN)/4_scan.odb: $(RUN)/3_pdn.odb $(FLOW_SCRIPTS)/scan.tcl
 	$(OPENROAD) $(FLOW_SCRIPTS)/scan.tcl 2>&1 | tee scan.log; test $${PIPESTATUS[0]} -eq 0
 
-$(RUN)/5_global_place.odb: $(RUN)/4_scan.odb $(FLOW_SCRIPTS)/global_place.tcl $(FLOW_SCRIPTS)/setup.tcl $(FUNC_SDC)
+$(RUN)/5_global_place.odb: $(RUN)/4_scan.odb $(FLOW_SCRIPTS)/global_place.tcl $(FLOW_SCRIPTS)/gate.tcl $(FLOW_SCRIPTS)/setup.tcl $(FUNC_SDC)
 	$(OPENROAD) $(FLOW_SCRIPTS)/global_place.tcl 2>&1 | tee global_place.log; test $${PIPESTATUS[0]} -eq 0
 
 $(RUN)/6_detail_place.odb: $(RUN)/5_global_place.odb $(FLOW_SCRIPTS)/detail_place.tcl
@@ -143,6 +149,37 @@ $(RUN)/6_detail_place.odb: $(RUN)/5_global_place.odb $(FLOW_SCRIPTS)/detail_plac
 # Scan chains stitched by location
 $(RUN)/7_stitch.odb: $(RUN)/6_detail_place.odb $(FLOW_SCRIPTS)/stitch.tcl
 	$(OPENROAD) $(FLOW_SCRIPTS)/stitch.tcl 2>&1 | tee stitch.log; test $${PIPESTATUS[0]} -eq 0
+
+# Clock tree, routing and the final database, one database a stage
+$(RUN)/8_cts.odb: $(RUN)/7_stitch.odb $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/corners.tcl $(FUNC_SDC)
+	$(OPENROAD) $(FLOW_SCRIPTS)/cts.tcl 2>&1 | tee cts.log; test $${PIPESTATUS[0]} -eq 0
+
+$(RUN)/9_global_route.odb: $(RUN)/8_cts.odb $(FLOW_SCRIPTS)/global_route.tcl
+	$(OPENROAD) $(FLOW_SCRIPTS)/global_route.tcl 2>&1 | tee global_route.log; test $${PIPESTATUS[0]} -eq 0
+
+$(RUN)/10_detail_route.odb: $(RUN)/9_global_route.odb $(FLOW_SCRIPTS)/detail_route.tcl
+	$(OPENROAD) $(FLOW_SCRIPTS)/detail_route.tcl 2>&1 | tee detail_route.log; test $${PIPESTATUS[0]} -eq 0
+
+$(RUN)/11_final.odb: $(RUN)/10_detail_route.odb $(FLOW_SCRIPTS)/final.tcl
+	$(OPENROAD) $(FLOW_SCRIPTS)/final.tcl 2>&1 | tee final.log; test $${PIPESTATUS[0]} -eq 0
+
+# Views of the routed block, one corner a session. The slow session writes
+# the LEF last, so the target stands only when both corners are done.
+$(RUN)/11_final.lef: $(RUN)/11_final.odb $(FLOW_SCRIPTS)/final_views.tcl $(FUNC_SDC)
+	cd $(RUN) && LIB_CORNER=FF timeout $(RUN_LIMIT) openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(FLOW_SCRIPTS)/final_views.tcl 2>&1 | tee final_fast.log; test $${PIPESTATUS[0]} -eq 0
+	cd $(RUN) && LIB_CORNER=SS timeout $(RUN_LIMIT) openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(FLOW_SCRIPTS)/final_views.tcl 2>&1 | tee final_slow.log; test $${PIPESTATUS[0]} -eq 0
+
+$(RUN)/11_final.png: $(RUN)/11_final.odb $(FLOW_SCRIPTS)/final_image.tcl
+	cd $(RUN) && timeout 600 openroad -no_init -no_splash -exit $(FLOW_SCRIPTS)/final_image.tcl >final_image.log 2>&1 \
+		|| { cat final_image.log; exit 1; }
+	@ls -l $@
+
+.PHONY: cts global-route detail-route final route
+cts:          $(RUN)/8_cts.odb
+global-route: $(RUN)/9_global_route.odb
+detail-route: $(RUN)/10_detail_route.odb
+final:        $(RUN)/11_final.odb $(RUN)/11_final.lef
+route:        $(RUN)/11_final.odb $(RUN)/11_final.lef $(RUN)/11_final.png
 
 # Stage gate alone, on the globally placed database
 GATE_DB ?= 5_global_place.odb

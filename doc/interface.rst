@@ -341,7 +341,9 @@ read 0 and are ignored on write. Reset values apply after ``rst_n``.
      - 0
      - [3:0] receiver ``q`` is full, [7:4] quadrant ``q`` is in the current
        record, [8] allocator busy, [9] fuse transmitter has words to send,
-       [10] commit pending, [31:16] records closed since reset
+       [10] commit pending, [31:16] records whose closing word has been taken
+       on the fuse link since reset. [7:4] clears when a record has all four
+       sections
    * - 0x07
      - ``ERROR``
      - RW1C

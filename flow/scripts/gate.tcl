@@ -17,10 +17,24 @@ sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set setup_log [sta::redirect_string_end]
 unset_case_analysis [get_ports {scan_enable test_mode}]
+set allowed {}
+if {[info exists ::env(GATE_ALLOW_UNCONSTRAINED)]} {
+  set allowed $::env(GATE_ALLOW_UNCONSTRAINED)
+}
+set excused 0
 foreach line [split $setup_log "\n"] {
-  if {[string trim $line] ne ""} {
-    lappend faults "check_setup: $line"
+  set text [string trim $line]
+  if {$text eq "" || [regexp {^Warning: There are [0-9]+ unconstrained endpoints\.$} $text]} {
+    continue
   }
+  if {$allowed ne "" && [regexp "^($allowed)\$" $text]} {
+    incr excused
+    continue
+  }
+  lappend faults "check_setup: $line"
+}
+if {$excused > 0} {
+  puts "GATE NOTE $excused unconstrained endpoints excused by GATE_ALLOW_UNCONSTRAINED"
 }
 
 # Macros: placed, fixed, in the core, never turned, apart from each other

@@ -1,0 +1,49 @@
+Runs
+====
+
+Each row is a run that decided something. Figures before the clock tree use
+ideal clocks and placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - commit
+   * - R01
+     - ``maia_quad``
+     - detailed placement
+     - +105.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 11,347 (macros 7,022, cells and taps 4,325)
+     - ``cfd6110``
+   * - R02
+     - ``maia_bisr``
+     - detailed placement
+     - +101.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 90,673 with the partitions (own cells and taps 2,707)
+     - ``cfd6110``
+   * - R03
+     - both
+     - testbench on RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - see R03
