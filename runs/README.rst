@@ -46,4 +46,4 @@ ideal clocks and placement parasitics.
      - 
      - 
      - 
-     - see R03
+     - ``5879919``

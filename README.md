@@ -23,19 +23,19 @@ timing views.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| vector interval while accumulating | at most 2 cycles | 2.0 | bench `workload` | R03 |
-| search cycles per table line | at most 256 | 256 | bench `workload` | R03 |
-| vector interval over whole sectors, stalls included | (reported) | 20.3 cycles | bench `workload` | R03 |
-| overlap of accumulation and search (power window) | non-zero | 1,459 cycles | bench `workload` | R03 |
-| setup, `func`, SS, `maia_quad` | slack >= 0 | +105.8 ps after placement (ideal clocks) | R01 | see R01 |
-| setup, `func`, SS, `maia_bisr` | slack >= 0 | see R02 | R02 | see R02 |
+| vector interval while accumulating | at most 2 cycles | 2.0 | R03 (bench `workload`) | `5879919` |
+| search cycles per table line | at most 256 | 256 | R03 (bench `workload`) | `5879919` |
+| vector interval over whole sectors, stalls included | (reported) | 20.3 cycles | R03 (bench `workload`) | `5879919` |
+| overlap of accumulation and search (power window) | non-zero | 1,459 cycles | R03 (bench `workload`) | `5879919` |
+| setup, `func`, SS, `maia_quad` | slack >= 0 | +105.8 ps after placement (ideal clocks) | R01 | `cfd6110` |
+| setup, `func`, SS, `maia_bisr` | slack >= 0 | +101.6 ps after placement (ideal clocks) | R02 | `cfd6110` |
 | setup and hold in every mode at SS and FF | met | not run (no clock tree yet) | | |
-| SLVT share of cells | at most 32% per level | partition 13.8%, top 13.0% after placement | R01, R02 | |
+| SLVT share of cells | at most 32% per level | partition 13.8%, top 13.0% after placement | R01, R02 | `cfd6110` |
 | static IR at 1.25x peak functional power | 3% (1.9% top, 0.5% partition) | not run | | |
 | static IR at 1.25x shift power | 3% | not run | | |
 | hold buffers | under 8% of cell area | not run (no hold repair yet) | | |
-| cells, `maia_quad` (estimate 25,000) | at most 50,000 | 30,155 at first synthesis | R01 | |
-| cells, `maia_bisr` (estimate 15,000) | at most 30,000 | 15,967 at first synthesis | R02 | |
+| cells, `maia_quad` (estimate 25,000) | at most 50,000 | 30,155 at first synthesis (29,556 placed) | R01 | `cfd6110` |
+| cells, `maia_bisr` (estimate 15,000) | at most 30,000 | 15,967 at first synthesis (15,856 placed) | R02 | `cfd6110` |
 
 The partition is 21% over its cell estimate. The column tallies (two 9-bit
 counters for each of 128 columns) are about 45% of it. `CAND_LINES` moves the
