@@ -192,6 +192,7 @@ $(ABSTRACT_DIR)/maia_quad.lef: $(RUN)/6_detail_place.odb $(FUNC_SDC) $(FLOW_SCRI
 	@mkdir -p $(ABSTRACT_DIR)
 	cd $(RUN) && LIB_CORNER=SS ABSTRACT_LEF=1 timeout $(RUN_LIMIT) openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(FLOW_SCRIPTS)/abstract.tcl 2>&1 | tee abstract_slow.log; test $${PIPESTATUS[0]} -eq 0
 	cd $(RUN) && LIB_CORNER=FF timeout $(RUN_LIMIT) openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(FLOW_SCRIPTS)/abstract.tcl 2>&1 | tee abstract_fast.log; test $${PIPESTATUS[0]} -eq 0
+	cd $(RUN) && LIB_CORNER=TT timeout $(RUN_LIMIT) openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(FLOW_SCRIPTS)/abstract.tcl 2>&1 | tee abstract_typical.log; test $${PIPESTATUS[0]} -eq 0
 
 $(RUN)/6_detail_place.png: $(RUN)/6_detail_place.odb $(FLOW_SCRIPTS)/image.tcl
 	cd $(RUN) && timeout 600 openroad -no_init -no_splash -exit $(FLOW_SCRIPTS)/image.tcl >image.log 2>&1 \

@@ -39,7 +39,7 @@ model = ["tb/models/fakeram7_128x64.sv"]
 [[macro]]
 name = "maia_quad"
 lef = "build/flow/maia_quad/abstract/maia_quad.lef"
-lib = { slow = "build/flow/maia_quad/abstract/maia_quad_slow.lib", fast = "build/flow/maia_quad/abstract/maia_quad_fast.lib" }
+lib = { slow = "build/flow/maia_quad/abstract/maia_quad_slow.lib", typical = "build/flow/maia_quad/abstract/maia_quad_typical.lib", fast = "build/flow/maia_quad/abstract/maia_quad_fast.lib" }
 
 [[inserted]]
 hold = { test_mode = 0, scan_enable = 0 }

@@ -3,7 +3,7 @@ source $::env(FLOW_SCRIPTS)/setup.tcl
 # One corner a session: with two loaded, the fast view takes the slow
 # clock-to-output.
 set corner $::env(LIB_CORNER)
-set view [dict get {SS slow FF fast} $corner]
+set view [dict get {SS slow TT typical FF fast} $corner]
 
 read_libs $corner
 read_db 6_detail_place.odb
