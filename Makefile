@@ -12,7 +12,7 @@ export PIN_ORDER     := $(CURDIR)/flow/pins/north_order.txt
 
 STAGES = synth floorplan pdn scan place
 
-.PHONY: help test test-function test-flow count-slice place $(foreach s,$(STAGES) global-place detail-place abstract image gate stitch,$(s)-quad $(s)-bisr) check-floorplan
+.PHONY: help test test-function test-flow count-slice place scan-sim-quad scan-sim-bisr $(foreach s,$(STAGES) global-place detail-place abstract image gate stitch,$(s)-quad $(s)-bisr) check-floorplan
 
 help:
 	@echo "make place                  both levels through detailed placement"
@@ -37,7 +37,7 @@ test-function:
 	signoff run signoff/maia_bisr.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_maia_bisr
 
 test-flow:
-	$(MAKE) --no-print-directory detail-place-quad abstract-quad synth-bisr
+	$(MAKE) --no-print-directory detail-place-quad stitch-quad abstract-quad synth-bisr
 	signoff run signoff/maia_quad.toml --early $(BUILD)/maia_quad/5_global_place.odb --out build/signoff/early_maia_quad
 	signoff run signoff/maia_bisr.toml --early $(BUILD)/maia_bisr/1_synth.v --out build/signoff/early_maia_bisr
 	$(PYTHON) scripts/check_floorplan.py
@@ -59,6 +59,13 @@ count-slice:
 ifndef DESIGN
 
 place: place-quad place-bisr
+
+# Scan shift simulation through every chain of the stitched netlist
+scan-sim-quad: stitch-quad
+	timeout 1800 $(PYTHON) scripts/scan_sim.py maia_quad
+
+scan-sim-bisr: stitch-quad stitch-bisr
+	timeout 3600 $(PYTHON) scripts/scan_sim.py maia_bisr
 
 # Front targets, one inner make per level
 quad_DESIGN = maia_quad
@@ -154,7 +161,7 @@ $(RUN)/7_stitch.odb: $(RUN)/6_detail_place.odb $(FLOW_SCRIPTS)/stitch.tcl
 $(RUN)/8_cts.odb: $(RUN)/7_stitch.odb $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/corners.tcl $(FUNC_SDC)
 	$(OPENROAD) $(FLOW_SCRIPTS)/cts.tcl 2>&1 | tee cts.log; test $${PIPESTATUS[0]} -eq 0
 
-$(RUN)/9_global_route.odb: $(RUN)/8_cts.odb $(FLOW_SCRIPTS)/global_route.tcl
+$(RUN)/9_global_route.odb: $(RUN)/8_cts.odb $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/corners.tcl
 	$(OPENROAD) $(FLOW_SCRIPTS)/global_route.tcl 2>&1 | tee global_route.log; test $${PIPESTATUS[0]} -eq 0
 
 $(RUN)/10_detail_route.odb: $(RUN)/9_global_route.odb $(FLOW_SCRIPTS)/detail_route.tcl
@@ -186,9 +193,9 @@ GATE_DB ?= 5_global_place.odb
 gate:
 	cd $(RUN) && GATE_DB=$(GATE_DB) timeout 900 openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(FLOW_SCRIPTS)/gate_check.tcl
 
-# Abstract of the placed partition, one corner a session
+# Abstract of the placed and stitched partition, one corner a session
 ABSTRACT_DIR = $(RUN)/abstract
-$(ABSTRACT_DIR)/maia_quad.lef: $(RUN)/6_detail_place.odb $(FUNC_SDC) $(FLOW_SCRIPTS)/abstract.tcl
+$(ABSTRACT_DIR)/maia_quad.lef: $(RUN)/7_stitch.odb $(FUNC_SDC) $(FLOW_SCRIPTS)/abstract.tcl
 	@mkdir -p $(ABSTRACT_DIR)
 	cd $(RUN) && LIB_CORNER=SS ABSTRACT_LEF=1 timeout $(RUN_LIMIT) openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(FLOW_SCRIPTS)/abstract.tcl 2>&1 | tee abstract_slow.log; test $${PIPESTATUS[0]} -eq 0
 	cd $(RUN) && LIB_CORNER=FF timeout $(RUN_LIMIT) openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(FLOW_SCRIPTS)/abstract.tcl 2>&1 | tee abstract_fast.log; test $${PIPESTATUS[0]} -eq 0

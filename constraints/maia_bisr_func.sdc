@@ -37,11 +37,12 @@ set_output_delay {*}$outside -max 550 $fuse_outputs
 set_output_delay {*}$outside -min 0 $fuse_outputs
 
 # Scan ports
-# The chains do not shift in func. Their ports keep the 1 ns of the test modes, so they are not left
-# unconstrained once the chains are stitched.
-set_input_delay {*}$outside -max 1000 [get_ports scan_in[*]]
+# The chains do not shift in func, but the last flip-flop of a chain drives
+# scan_out in every mode. Half a period outside leaves the chain's last hop
+# a real budget instead of none.
+set_input_delay {*}$outside -max 500 [get_ports scan_in[*]]
 set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
-set_output_delay {*}$outside -max 1000 [get_ports scan_out[*]]
+set_output_delay {*}$outside -max 500 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 
 # Register port

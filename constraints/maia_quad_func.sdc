@@ -34,9 +34,10 @@ set_output_delay {*}$outside -max $quad_link_output_delay $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
 
 # Scan ports
-# The chains do not shift in func. Their ports keep the 1 ns of the test modes, so they are not left
-# unconstrained once the chains are stitched.
-set_input_delay {*}$outside -max 1000 [get_ports scan_in[*]]
+# The chains do not shift in func, but the last flip-flop of a chain drives
+# scan_out in every mode. The top gives its scan ports 500 ps outside; we take
+# 100 ps more for the wire from the partition's edge to the top's pins.
+set_input_delay {*}$outside -max 600 [get_ports scan_in[*]]
 set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
-set_output_delay {*}$outside -max 1000 [get_ports scan_out[*]]
+set_output_delay {*}$outside -max 600 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]

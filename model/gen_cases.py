@@ -9,6 +9,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from maia_model import (  # noqa: E402
     CAND_LINES,
+    COLUMNS,
     REPAIRED,
     RESET_SETTINGS,
     ROWS,
@@ -176,6 +177,210 @@ def full_table(variant):
     return cells
 
 
+# Sectors that reach single cells, bytes and columns
+#
+# Each builder returns a list of (settings, [cells of quadrant 0 to 3]). The
+# quadrants get the same pattern, or a rotation of it where one sector cannot
+# cover every column.
+
+SLOTS = [(word, byte) for word in range(2) for byte in range(8)]
+
+
+def slot_column(slot, bit):
+    word, byte = slot
+    return 64 * word + 8 * byte + bit
+
+
+def byte_probe_sectors():
+    """Second-lowest fails at every bit of every byte, read back as table counts.
+
+    A star slot has rows with fails at bit 0 and at bit b of the byte, for b = 1
+    to 7, so each bit but 0 is a second-lowest fail in exactly one row. Three
+    star slots qualify 24 columns, which gives TABLE_FULL with 24 lines, and a
+    misplaced second fail drops its column from that count. A triple slot has
+    rows with fails at bits 0, 1 and b, which must count 3 and add no column.
+    """
+    sectors = []
+    for start in (0, 3, 6, 9, 12, 13):
+        cells = {}
+        row = 0
+        for k in range(3):
+            slot = SLOTS[(start + k) % 16]
+            for bit in range(1, 8):
+                cells[(row, slot_column(slot, 0))] = soft()
+                cells[(row, slot_column(slot, bit))] = soft()
+                row += 1
+        for k in range(3, 6):
+            slot = SLOTS[(start + k) % 16]
+            for bit in range(2, 8):
+                for b in (0, 1, bit):
+                    cells[(row, slot_column(slot, b))] = soft()
+                row += 1
+        sectors.append((RESET_SETTINGS, [cells] * 4))
+    return sectors
+
+
+def lone_cells(first_row, kind):
+    """One cell of the given kind in every column, one in each word of 64 rows."""
+    cells = {}
+    for r in range(64):
+        cells[(first_row + r, r)] = kind
+        cells[(first_row + r, 64 + r)] = kind
+    return cells
+
+
+def hard_class_sectors():
+    """Hard cells in every column while the fail classes leave hard out.
+
+    Every column also has a lone soft or marginal fail that ECC takes, so a
+    class term lost in any cell changes the words left to ECC.
+    """
+    lone_hard = lone_cells(0, hard())
+    soft_only = Settings(thr_hard=2, thr_soft=1, fail_classes=6, ecc_classes=6,
+                         spare_rows=4, spare_cols=2, ecc_budget=300)
+    soft_cells = merge(lone_hard, lone_cells(64, soft()), lone_cells(128, marginal()))
+
+    # With soft disabled a hard cell with its retention bit must not fall back to marginal
+    marginal_only = Settings(thr_hard=2, thr_soft=0, fail_classes=4, ecc_classes=4,
+                             spare_rows=4, spare_cols=2, ecc_budget=160)
+    marginal_cells = merge(lone_cells(0, (2, True)), lone_cells(64, marginal()))
+    return [(soft_only, [soft_cells] * 4), (marginal_only, [marginal_cells] * 4)]
+
+
+def eligible_probe_sectors():
+    """Eligible bits of second-lowest fails, four bytes a quadrant and sector.
+
+    Two filler rows need their spare rows in every evaluation, so the search
+    must choose every hard fail that remains. In each byte one word has hard
+    fails at bits 0 and b, and another a hard fail at bit 1 and an eligible
+    fail at bit c. The search chooses both columns of the first word and bit 1
+    of the second, and leaves the fail at bit c to ECC. The bytes rotate over
+    the quadrants so that every quadrant covers all 16 in four sectors.
+    """
+    settings = Settings(spare_rows=2, spare_cols=15, ecc_budget=16)
+    sectors = []
+    for k in range(4):
+        plans = []
+        for q in range(4):
+            indices = [(4 * (k + q) + i) % 16 for i in range(4)]
+            cells = {}
+            for n, index in enumerate(indices):
+                slot = SLOTS[index]
+                b = 2 + index % 6
+                c = 2 + (index + 3) % 6
+                cells[(20 + 2 * n, slot_column(slot, 0))] = hard()
+                cells[(20 + 2 * n, slot_column(slot, b))] = hard()
+                cells[(21 + 2 * n, slot_column(slot, 1))] = hard()
+                cells[(21 + 2 * n, slot_column(slot, c))] = soft()
+            free = next(i for i in range(16) if i not in indices)
+            for r in (200, 201):
+                for bit in (2, 4, 6):
+                    cells[(r, slot_column(SLOTS[free], bit))] = soft()
+            plans.append(cells)
+        sectors.append((settings, plans))
+    return sectors
+
+
+def counter_sectors():
+    """Every cell counted from 1 to 16 writes, against two thresholds a sector.
+
+    Row n - 1 fails in all 128 cells in n write vectors. Only soft cells are
+    fails, so the fails of the section header count the cells inside the
+    window from thr_soft to thr_hard. No spare row is left, so every sector is
+    ROWS_OVER and costs no search.
+    """
+    cells = {(n - 1, c): (n, False) for n in range(1, 17) for c in range(COLUMNS)}
+    sectors = []
+    windows = [(t - 1, t) for t in range(2, 15, 2)] + [(15, 0)]
+    for thr_soft, thr_hard in windows:
+        settings = Settings(thr_hard=thr_hard, thr_soft=thr_soft, fail_classes=2, ecc_classes=2,
+                            spare_rows=0, spare_cols=0, ecc_budget=0)
+        sectors.append((settings, [cells] * 4))
+    return sectors
+
+
+def column_order(q):
+    """All 128 columns, each run of 15 in distinct groups of eight, shifted by quadrant."""
+    return [8 * (i % 16) + (i // 16 + q) % 8 for i in range(COLUMNS)]
+
+
+def tally_sectors():
+    """Fifteen must-repair columns a quadrant, each from one hard and one eligible fail.
+
+    With one spare row and no ECC budget, a column is must-repair only when
+    both of its tallies count. The record lists the columns through the column
+    finder, one in each group of eight at a bit that moves from sector to sector.
+    """
+    settings = Settings(spare_rows=1, spare_cols=15, ecc_budget=0)
+    sectors = []
+    for k in range(0, COLUMNS, 15):
+        plans = []
+        for q in range(4):
+            columns = column_order(q)[k:k + 15]
+            cells = {}
+            for i, c in enumerate(columns):
+                cells[(10 + 3 * i, c)] = hard()
+                cells[(10 + 3 * i, columns[(i + 1) % len(columns)])] = soft()
+            plans.append(cells)
+        sectors.append((settings, plans))
+    return sectors
+
+
+def high_tally_sectors():
+    """ECC tallies of 255 and 256, one lane of columns a sector.
+
+    Fifteen columns fail in all 256 rows and one just below the must-repair
+    limit, in rows 1 to 255. The record then lists the fifteen columns and
+    one relief row.
+    """
+    settings = Settings(spare_rows=1, spare_cols=15, ecc_budget=254)
+    sectors = []
+    for lane in range(8):
+        plans = []
+        for q in range(4):
+            under = 16 * lane + (7 * lane + 5 * q + 3) % 16
+            cells = {}
+            for j in range(16):
+                c = 16 * lane + j
+                rows = range(1, ROWS) if c == under else range(ROWS)
+                cells.update(column_segment(c, rows))
+            plans.append(cells)
+        sectors.append((settings, plans))
+    return sectors
+
+
+def ecc_singles(rows):
+    """One eligible fail in each word of the given rows, four at most in a column."""
+    cells = {}
+    for r in rows:
+        cells[(r, r % 64)] = soft()
+        cells[(r, 64 + (3 * r + 7) % 64)] = soft()
+    return cells
+
+
+def ecc_excess_sectors():
+    """ECC excess of 30, 136, 260 and 512 words against 15 spare rows.
+
+    Fifteen relief rows take 30 words, so only the first sector is REPAIRED.
+    """
+    sectors = []
+    for budget, rows in ((64, 47), (64, 100), (40, 150), (0, 256)):
+        settings = Settings(spare_rows=15, spare_cols=2, ecc_budget=budget)
+        sectors.append((settings, [ecc_singles(range(rows))] * 4))
+    return sectors
+
+
+def append_sectors(case, sectors):
+    settings, vectors, properties = case
+    settings = list(settings)
+    vectors = [list(stream) for stream in vectors]
+    for sector_settings, plans in sectors:
+        settings.append(sector_settings)
+        for q in range(4):
+            vectors[q] += sector_vectors(plans[q], sector_settings)
+    return settings, vectors, properties
+
+
 # Review cases: (settings, cells), shared with tests/model/test_model.py
 
 R1_C1_B4 = Settings(spare_rows=1, spare_cols=1, ecc_budget=4)
@@ -238,20 +443,23 @@ def review_case(layout, seed):
 
 
 def case_review_a():
-    return review_case([
+    case = review_case([
         (RESET_SETTINGS, ["table_full_17", "saturated_word", "lone_hard", None]),
         (R1_C1_B4, ["cluster_2x2", "bad_row", "bad_column", None]),
         (R4_C1_B64, [None, None, "scattered_40", "two_columns"]),
         (R4_C2_B64, [None, "three_columns", None, None]),
     ], seed=100)
+    sectors = byte_probe_sectors() + hard_class_sectors() + eligible_probe_sectors() + counter_sectors()
+    return append_sectors(case, sectors)
 
 
 def case_review_b():
-    return review_case([
+    case = review_case([
         (RESET_SETTINGS, [None, None, None, None]),
         (MIXED, [None, None, "mixed_classes", "scattered_33"]),
         (R4_C4_B32, [None, "four_columns", None, None]),
     ], seed=200)
+    return append_sectors(case, tally_sectors() + high_tally_sectors() + ecc_excess_sectors())
 
 
 def case_workload():
@@ -282,7 +490,20 @@ def settings_map(q):
     return cells
 
 
+def lead_quadrant(sector):
+    """Quadrant that runs one sector ahead for the commit of this sector."""
+    return sector // 2 % 4
+
+
 def case_settings():
+    """Commits with every quadrant waiting, then commits taken while one quadrant leads.
+
+    From sector 5 on, every second sector repeats the settings before it. The
+    commit for the next sector is then written while quadrant lead_quadrant(s)
+    is on sector s - 1 and the others are still on s - 2, which is even, so
+    the apply-from sector is s and the quadrants behind open s - 1 with the
+    set they had.
+    """
     settings = [
         RESET_SETTINGS,
         Settings(trials=3, thr_hard=3, thr_soft=2, fail_classes=3, ecc_classes=2,
@@ -292,6 +513,21 @@ def case_settings():
         Settings(trials=0, thr_hard=15, thr_soft=8, fail_classes=5, ecc_classes=6,
                  spare_rows=3, spare_cols=2, ecc_budget=8),
     ]
+    changes = [
+        Settings(trials=3, thr_hard=3, thr_soft=2, fail_classes=7, ecc_classes=0,
+                 spare_rows=8, spare_cols=2, ecc_budget=40),
+        Settings(trials=1, thr_hard=5, thr_soft=0, fail_classes=1, ecc_classes=3,
+                 spare_rows=7, spare_cols=3, ecc_budget=4),
+        Settings(trials=4, thr_hard=2, thr_soft=0, fail_classes=3, ecc_classes=1,
+                 spare_rows=6, spare_cols=3, ecc_budget=20),
+        Settings(trials=1, thr_hard=5, thr_soft=2, fail_classes=6, ecc_classes=5,
+                 spare_rows=2, spare_cols=3, ecc_budget=8),
+        Settings(trials=3, thr_hard=4, thr_soft=2, fail_classes=3, ecc_classes=2,
+                 spare_rows=8, spare_cols=4, ecc_budget=40),
+    ]
+    settings += [changes[0]]
+    for change in changes[1:]:
+        settings += [settings[-1], change]
     vectors = []
     for q in range(4):
         cells = settings_map(q)

@@ -14,13 +14,13 @@ sdc = ["constraints/maia_bisr_capture.sdc"]
 name = "shift"
 sdc = ["constraints/maia_bisr_shift.sdc"]
 
-# The chains do not shift in func, but their ports keep the test modes' 1 ns
-# so that none is left unconstrained once they are stitched.
+# The chains do not shift in func, but their last flip-flops drive scan_out
+# in every mode: half a period outside at the top.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 1.0]
-output_ns = [0.0, 1.0]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
 
 [[macro]]
 name = "fakeram_256x128"

@@ -33,8 +33,8 @@ output_ns = [0.0, 0.2]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 1.0]
-output_ns = [0.0, 1.0]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
 
 # Every port in the test modes, against the partition's own phase.
 [[timing.port]]

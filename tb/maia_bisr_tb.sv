@@ -574,12 +574,26 @@ module maia_bisr_tb;
     status_seen = '0;
   endfunction
 
+  // When sector s - 1 repeats the settings of s - 2, the commit for s is taken while one quadrant
+  // leads on s - 1 and the others wait at the end of s - 2. The quadrants behind then open s - 1
+  // after the commit, and must keep the set they had.
+  function automatic bit lead_commit(input int sector);
+    return sector >= 2 && sector < MAX_SECTORS && commit_needed[sector]
+           && settings[sector - 1] === settings[sector - 2];
+  endfunction
+
+  function automatic int lead_quadrant(input int sector);
+    return (sector / 2) % QUADS;
+  endfunction
+
   function automatic bit vector_held(input int q);
     int k;
     k = sector_index[q];
-    if (k + 1 >= MAX_SECTORS || !commit_needed[k + 1] || commit_done[k + 1])
+    if (position[q] != sector_last[q][k])
       return 1'b0;
-    return position[q] == sector_last[q][k];
+    if (k + 1 < MAX_SECTORS && commit_needed[k + 1] && !commit_done[k + 1])
+      return 1'b1;
+    return lead_commit(k + 2) && !commit_done[k + 2] && q != lead_quadrant(k + 2);
   endfunction
 
   // Fail-vector ports
@@ -1298,7 +1312,8 @@ module maia_bisr_tb;
     commit_done[sector] = 1'b1;
     awaiting_clear = sector;
     clear_retries = 0;
-    $display("commit for sector %0d at %0.1f ns", sector, $realtime);
+    $display("commit for sector %0d with quadrants on sectors %0d %0d %0d %0d at %0.1f ns", sector,
+             opened[0], opened[1], opened[2], opened[3], $realtime);
   endtask
 
   function automatic bit all_opened(input int sector);
@@ -1361,8 +1376,11 @@ module maia_bisr_tb;
     if (traffic_mode != TRAFFIC_CASE || awaiting_clear != 0)
       return 0;
     for (int s = 1; s < commit_limit; s++)
-      if (commit_needed[s] && !commit_done[s])
+      if (commit_needed[s] && !commit_done[s]) begin
+        if (lead_commit(s))
+          return (all_opened(s - 2) && opened[lead_quadrant(s)] >= s - 1) ? s : 0;
         return all_opened(s - 1) ? s : 0;
+      end
     return 0;
   endfunction
 

@@ -62,8 +62,3 @@ export BUMP_PITCH = 50.0
 export PLACE_DENSITY     = 0.60
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-
-# Stage gate
-# The partitions tie scan_out low until their chains are stitched, so their
-# abstract has no arc to it and the top's scan_out[39:8] stay unconstrained.
-export GATE_ALLOW_UNCONSTRAINED = scan_out\[([89]|[1-3][0-9])\]

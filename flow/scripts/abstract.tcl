@@ -6,7 +6,7 @@ set corner $::env(LIB_CORNER)
 set view [dict get {SS slow TT typical FF fast} $corner]
 
 read_libs $corner
-read_db 6_detail_place.odb
+read_db 7_stitch.odb
 
 # The func SDC is read with set_driving_cell turned off, because
 # write_timing_model would count the clock port's driver into every arc.

@@ -577,7 +577,7 @@ def test_settings_case_needs_its_own_settings():
                 partition.accumulate(vector.kind, vector.row, vector.bits)
             expected = [results[q][s][0][0] & no_sector] + results[q][s][0][1:]
             for t, other in enumerate(settings):
-                if t == s:
+                if other == own:
                     continue
                 wrong = dataclasses.replace(other, trials=own.trials)
                 transfer = model.sector_transfer(partition.counts, partition.retention, wrong, s)
