@@ -8,9 +8,9 @@ test or run that covers it. A second pass over the plan added findings 15 to 20,
 and the change of the candidate table that followed from finding 18 was reviewed
 in the same way (finding 21).
 
-The last column says where each finding stands. "open" means that the test or
-run does not exist yet or has not passed. The results column of the runs
-(``runs/README.rst``) names the run that closed each item.
+The last column says where each finding stands, with the run that showed it
+(records in ``runs/``). "open" means that the test or run does not exist yet or
+has not passed.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +32,7 @@ run does not exist yet or has not passed. The results column of the runs
        its five macros, one row a cycle, before ``fv_ready`` rises.
      - bench run ``reset_core`` (reset in mid-sector, then the whole case
        against the model); gatesim from all ones
-     - open
+     - bench passes (R03); gatesim open
    * - 2
      - The kit's fakeram model ORs each write into the row, so three fails give a
        count of 7 and the row clear leaves it. ``fakeram7_128x64`` has only an
@@ -43,7 +43,7 @@ run does not exist yet or has not passed. The results column of the runs
        sign-off.
      - bench runs ``review_a`` and ``settings`` (counts above 1, and one fail
        map repeated over sectors, which fails if a clear is lost)
-     - open
+     - pass (R03)
    * - 3
      - Must-repair and table filling ignored ECC. Three columns with five single
        fails each were marked must-repair and judged unrepairable although 15 ECC
@@ -55,7 +55,7 @@ run does not exist yet or has not passed. The results column of the runs
        mark only lines that every valid repair uses.
      - model tests of scattered singles, the 2x2 cluster and the full table;
        bench runs ``review_a`` and ``review_b``
-     - open
+     - pass (model tests, R03)
    * - 4
      - A row summary names only two fails per word, so the top could not correct
        the column tallies once a row was taken. One bad row made all 128 columns
@@ -67,7 +67,7 @@ run does not exist yet or has not passed. The results column of the runs
        summarizes only the fails outside those columns.
      - model tests of a bad row and of four bad columns in one word; bench run
        ``review_a`` with the record and CRC against the model
-     - open
+     - pass (model tests, R03)
    * - 5
      - The top held each partition's tallies until the allocator reached its
        quadrant, so partition 3 took nothing for about 13,000 cycles after a
@@ -76,7 +76,7 @@ run does not exist yet or has not passed. The results column of the runs
      - The partition sends its header and summaries as soon as its receiver is
        free, and only the second sweep waits.
      - bench run ``workload``, interval over whole sectors with stalls
-     - open
+     - pass, 20.3 cycles a vector over whole sectors (R03)
    * - 6
      - At 50% fail density every column is must-repair and the verdict comes at
        once, so the peak workload never had the allocator searching.
@@ -85,7 +85,7 @@ run does not exist yet or has not passed. The results column of the runs
        four partitions accumulate the next one at 50%.
      - bench run ``workload``, ``FIGURE overlap_cycles`` non-zero, power window
        limited to it
-     - open
+     - pass, 1,459 cycles (R03)
    * - 7
      - Settings sampled once at the top mixed sectors. A new ECC budget written
        during sector N reached quadrants 1 to 3 of sector N.
@@ -93,7 +93,7 @@ run does not exist yet or has not passed. The results column of the runs
      - Each partition samples the settings when it opens a sector and returns
        them in its header, and the allocator uses those.
      - bench run ``settings``
-     - open
+     - pass (R03)
    * - 8
      - A summary did not say which fails ECC may take. With hard fails kept from
        ECC, rows 10 and 20 each with one hard and one soft fail could get a
@@ -103,7 +103,7 @@ run does not exist yet or has not passed. The results column of the runs
        whether ECC may take it.
      - model test of mixed classes; bench run ``review_b`` with the policy
        written through the register port
-     - open
+     - pass (model tests, R03)
    * - 9
      - A word count saturated at 3 hides the third fail. Assuming the best lets
        a word with two fails escape.
@@ -112,7 +112,7 @@ run does not exist yet or has not passed. The results column of the runs
        conservative.
      - model test of rows 60 and 61 with three fails in word 0; bench run
        ``review_a``
-     - open
+     - pass (model tests, R03)
    * - 10
      - ``scan_enable`` reaches all four phases, 2.5 ns apart. With 2.5 ns of
        input delay it missed setup at the next phase by about 0.5 ns in
@@ -132,7 +132,7 @@ run does not exist yet or has not passed. The results column of the runs
        register ports on ``shift_ph0``, each with that phase's mean arrival.
      - sign-off timing and crossings in ``capture`` and ``shift`` at SS and FF;
        ``signoff run --early`` in CI for the constraints
-     - open
+     - early run passes (CI); full timing open
    * - 12
      - Partitions of about 4:5 were planned to keep the block 2.4:1, but 2:3
        partitions fit when the row of partitions is narrower than the block.
@@ -140,7 +140,7 @@ run does not exist yet or has not passed. The results column of the runs
      - Partitions about 113 x 169 um (2:3 at 52%), block about 548 x 228 um with
        about 30 um at each end.
      - CI floorplan check on the placed partition and the top's outline
-     - open
+     - pass (R01, R02, CI floorplan check)
    * - 13
      - Every fakeram input needs 50 ps of hold at every corner. At five BUFx2 a
        pin, 690 partition inputs take 8.7% of the cell area.
@@ -157,7 +157,7 @@ run does not exist yet or has not passed. The results column of the runs
        outcomes of the previous line's decision.
      - ``FIGURE search_cycles_per_line`` in the workload (16 lines); a table of
        24 lines needs a build with ``CAND_LINES`` = 24
-     - open
+     - 16 lines pass (R03); 24 lines open
    * - 15
      - With hard fails kept from ECC, a quadrant with one hard fail at row 10,
        column 5, and unused spares never offered that fail a line, since only
@@ -169,7 +169,7 @@ run does not exist yet or has not passed. The results column of the runs
        relieve ECC, two-word rows first.
      - model tests of the lone hard fail and of 33 singles; bench run
        ``review_b``
-     - open
+     - pass (model tests, R03)
    * - 16
      - The top had one header per quadrant and held only the second sweep, so
        header N+1 (after about 770 cycles) replaced the settings and mask of
@@ -179,7 +179,7 @@ run does not exist yet or has not passed. The results column of the runs
        has written that quadrant's section of the previous sector.
      - bench run ``order`` (sector N searched with a full table while sector
        N+1 has other budgets)
-     - open
+     - pass (R03)
    * - 17
      - A fast quadrant's next sector could enter the current record, so a
        record held quadrant 0 twice and quadrant 3 not at all.
@@ -187,7 +187,7 @@ run does not exist yet or has not passed. The results column of the runs
      - Each quadrant is taken once per record, and a quadrant that finishes
        early waits with its summaries held.
      - bench run ``order``
-     - open
+     - pass (R03)
    * - 18
      - Columns 0 and 1 failing together over rows 0 to 19 (4 spare rows, 1 spare
        column, ECC budget 64) are repairable with either column, but a table of
@@ -197,7 +197,7 @@ run does not exist yet or has not passed. The results column of the runs
      - The table holds columns only, and the rows follow from the chosen columns
        (finding 21). The saturated variant stays conservative.
      - model tests of both variants; the saturated one is a listed miss
-     - open
+     - two-column case passes (model tests); saturated case is a listed miss
    * - 19
      - The phase generator had no defined start, so the tester could not know
        which ``clk`` edge starts ``shift_ph0`` and could load every chain one bit
@@ -207,7 +207,8 @@ run does not exist yet or has not passed. The results column of the runs
        so the first ``shift_ph0`` edge follows the third ``clk`` edge with
        ``test_mode`` high.
      - scan shift simulation that starts from ``test_mode`` rising
-     - open
+     - fixed in the RTL; the top's scan shift simulation starts the phases from
+       ``test_mode`` rising and passes (R04)
    * - 20
      - A trial-count write between quadrant 0's and quadrant 1's first vector of
        sector 5 gave the two quadrants different settings, and multi-register
@@ -216,7 +217,7 @@ run does not exist yet or has not passed. The results column of the runs
      - Settings go into a shadow set with a commit. A commit applies from the
        first sector that no quadrant has opened, found under ``cfg_hold``.
      - bench runs ``settings`` and ``regs``
-     - open
+     - pass (R03)
    * - 21
      - Review of the column-only table. The search decides columns alone, and
        for each column set the needed rows, ECC words and relief rows follow
@@ -229,4 +230,4 @@ run does not exist yet or has not passed. The results column of the runs
      - Accepted as a conservative verdict. The model counts such cases against
        the exhaustive search on random sectors.
      - model soundness test on random sectors
-     - open
+     - pass (model tests)

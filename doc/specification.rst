@@ -448,10 +448,17 @@ Every register but the synchronizers and the phase generator is on a scan chain.
 There are eight chains in each partition and eight at the top,
 ``scan_in[39:0]`` and ``scan_out[39:0]``: bits 7 to 0 for the top, then bits
 ``8q+15`` to ``8q+8`` for quadrant ``q``. Chains stay within one level and one
-clock, and none ends on a synchronizer's first stage. ASAP7's scan flip-flops
-have only an inverted output and no asynchronous reset, which is why every reset
-is synchronous. The scan ports stand in the RTL with their outputs tied low until
-the chains are stitched after placement.
+clock, and none ends on a synchronizer's first stage. The chains are stitched
+by location after placement. In a partition all eight are on ``clk``, with 593
+flip-flops each. At the top, chains 0 to 2 hold the registers on the core clock,
+chain 3 those on the register port's clock, and chains 4 to 7 the reset
+register of quadrants 0 to 3, one flip-flop each, since each is on its own
+partition's clock. The synchronizers and the phase generator are on no chain.
+ASAP7's scan flip-flops have only an inverted output and no asynchronous reset,
+which is why every reset is synchronous. A chain therefore inverts at every
+stage, and ``scan_chains.txt`` in each level's build folder gives each chain's
+parity. The scan ports stand in the RTL with their outputs tied low, and the
+stitch stage connects them.
 
 Large register banks that load only in some states (the column tallies, the
 summary header registers, the settings) are clocked through ASAP7 ICG cells
@@ -497,6 +504,11 @@ halos, so the block is about 228 um tall and, at 2.4:1, about 548 um wide, or
 width and leave about 30 um at each end. These shapes are set again from the
 first synthesis.
 
+The first synthesis gave the partition about 3,800 um2 of cells, more than the
+2,900 estimated, so its core is 117.9 x 177.1 um (2:3 at 52%), and the block's
+core is 565.9 x 233.3 um (2.43:1) with 30 um at each end of the row of
+partitions.
+
 North pin order
 ~~~~~~~~~~~~~~~
 
@@ -521,7 +533,8 @@ Budgets
    * - count loop
      - 1000 ps less 30 ps uncertainty, 240 ps macro access (218 ps with the 10%
        derate) and 55 ps macro setup leaves 675 ps for increment, saturation,
-       select and wire
+       select and wire (the macro's timing view gives 50 ps of setup, so 5 ps
+       more)
    * - fail-vector input
      - 450 ps outside, so 520 ps to the first register after uncertainty
    * - fuse output
