@@ -18,6 +18,8 @@ help:
 	@echo "make place                  both levels through detailed placement"
 	@echo "make <stage>-quad|-bisr     stage = $(STAGES) global-place detail-place image"
 	@echo "make abstract-quad          LEF and Liberty of the placed partition"
+	@echo "make route-quad             the partition from the clock tree to GDS and its views"
+	@echo "make scan-sim-quad|-bisr    scan shift simulation through every chain"
 	@echo "make check-floorplan        hold the placed partition to the floorplan plan"
 	@echo "make test                   the checks that CI runs"
 	@echo "NUM_CORES=$(NUM_CORES)"

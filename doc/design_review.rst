@@ -148,7 +148,8 @@ has not passed.
      - Hold repair may use the HB delay cells, and the macros are clocked no
        later than the registers that drive them.
      - hold-buffer area script on the routed partition and top
-     - open
+     - partition 1.78% from the flow's report (R05); the script and the top
+       are open
    * - 14
      - One sweep a line is 256 reads plus latency and a dependent decision, so
        at least 258 cycles a line.

@@ -68,8 +68,8 @@ partition, and the partition's abstract is written from the stitched database,
 so the top's ``scan_out[39:8]`` are timed and the stage gate no longer needs to
 excuse them. The top then placed at +24.2 ps (worst path ``scan_in[13]`` to
 ``u_quad0/scan_in[5]``, 200 um of wire from the south edge), with five slew
-violations of up to 60 ps on ``scan_in`` ports. The next run buffers every
-port.
+violations of up to 60 ps on ``scan_in`` ports. Port buffers are inserted in
+the clock tree stage (R05), which the top has not reached yet.
 
 Not checked: timing and hold of the chains after the clock tree, and the
 captured values.

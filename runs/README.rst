@@ -47,3 +47,23 @@ ideal clocks and placement parasitics.
      - 
      - 
      - ``5879919``
+   * - R04
+     - both
+     - scan chains stitched, scan shift simulation
+     - +24.2 (top, placed)
+     - 0
+     - not run
+     - not run
+     - not run
+     -
+     - ``171f659``
+   * - R05
+     - ``maia_quad``
+     - detailed route, GDS, views
+     - +69.8 (SS, extracted)
+     - 0
+     - +4.0 (FF, extracted)
+     - 0
+     - 0
+     - 11,553 (cells 4,417)
+     - see R05

@@ -10,9 +10,6 @@ set_wire_rc -clock -layer M5
 global_placement -timing_driven -density $::env(PLACE_DENSITY) \
   -pad_left 1 -pad_right 1
 
-# A buffer at every signal port, so that no port drives or sees a long wire
-buffer_ports -inputs -outputs
-
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0 -max_passes 20

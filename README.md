@@ -11,8 +11,10 @@ controller.
 ![maia_bisr placed](runs/R02_bisr_place.png)
 
 The design is **not signed off**. Both levels are placed on the planned
-floorplan. Scan stitching, the clock trees, routing and the whole sign-off run
-are the next work.
+floorplan with their scan chains stitched, and the partition is routed to GDS
+with setup and hold met at SS and FF in every mode. The partition's whole
+sign-off still fails on five checks (R05), and the top's clock tree, routing
+and sign-off are the next work.
 
 ## Targets
 
@@ -29,11 +31,13 @@ timing views.
 | overlap of accumulation and search (power window) | non-zero | 1,459 cycles | R03 (bench `workload`) | `5879919` |
 | setup, `func`, SS, `maia_quad` | slack >= 0 | +105.8 ps after placement (ideal clocks) | R01 | `cfd6110` |
 | setup, `func`, SS, `maia_bisr` | slack >= 0 | +101.6 ps after placement (ideal clocks) | R02 | `cfd6110` |
-| setup and hold in every mode at SS and FF | met | not run (no clock tree yet) | | |
+| setup and hold in every mode at SS and FF, `maia_quad` | met | met in sign-off's slack check (54 of 54) on the routed partition; its whole run fails elsewhere | R05 | see R05 |
+| setup and hold in every mode at SS and FF, `maia_bisr` | met | not run (no clock tree yet) | | |
 | SLVT share of cells | at most 32% per level | partition 13.8%, top 13.0% after placement | R01, R02 | `cfd6110` |
 | static IR at 1.25x peak functional power | 3% (1.9% top, 0.5% partition) | not run | | |
 | static IR at 1.25x shift power | 3% | not run | | |
-| hold buffers | under 8% of cell area | not run (no hold repair yet) | | |
+| hold buffers, `maia_quad` | under 8% of cell area | 1.78% after routing (flow report) | R05 | see R05 |
+| hold buffers, `maia_bisr` | under 8% of cell area | not run | | |
 | cells, `maia_quad` (estimate 25,000) | at most 50,000 | 30,155 at first synthesis (29,556 placed) | R01 | `cfd6110` |
 | cells, `maia_bisr` (estimate 15,000) | at most 30,000 | 15,967 at first synthesis (15,856 placed) | R02 | `cfd6110` |
 
@@ -46,8 +50,32 @@ nearer the estimate but repairs fewer sectors.
 
 ## Open items
 
-These are listed in `signoff/pending` and in the design review
-(`doc/design_review.rst`) until a run closes them.
+No whole `signoff run` has been made yet, so `signoff/pending` lists nothing;
+the runs so far are `--only lock,design,bench,mutants` and `--early`, which
+pass at both levels. What is known to be open:
+
+- The partition has been through clock tree and routing once (R05). Its
+  `signoff run --only timing,layout` failed parasitics, power, ir, electrical
+  and clocks (port skew 88.7 ps against 50 ps); three causes are fixed in the
+  scripts and not rerun. DRC and LVS were not run.
+- The top has no clock tree, routing, GDS or hand-off views yet; no IR map
+  exists; no whole `signoff run` has been made at either level.
+- Five `scan_in` ports of the top drive up to 60 ps over the slew limit after
+  placement (R04); port buffers come in the clock tree stage.
+- Own scripts that the sign-off needs and that do not exist yet: flat timing
+  across both levels, the four-state reset check in Icarus, static IR for both
+  workloads, SLVT share and hold-buffer area as scripts (the figures above come
+  from run reports), clock-pin slew if the SDC limits it.
+- Gate-level simulation and coverage are not part of CI yet (coverage was 99.3%
+  of lines and 98.2% of branches in one run of `signoff --only coverage`).
+- The saturated variant of finding 18 of the design review is a conservative
+  verdict: three columns failing together over 20 rows with two spare columns
+  give `NO_REPAIR` although a repair exists. The model test keeps it visible.
+- Mutants that the bench does not catch, with the bars met: three at the top
+  and two in the partition, none of which changes an output that the bench can
+  see by our reading.
+- A table of 24 lines has only been searched in a unit run of the allocator,
+  since the bench cannot set `CAND_LINES`.
 
 ## Tools
 
