@@ -66,4 +66,4 @@ ideal clocks and placement parasitics.
      - 0
      - 0
      - 11,553 (cells 4,417)
-     - see R05
+     - ``afb0146``

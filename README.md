@@ -31,12 +31,12 @@ timing views.
 | overlap of accumulation and search (power window) | non-zero | 1,459 cycles | R03 (bench `workload`) | `5879919` |
 | setup, `func`, SS, `maia_quad` | slack >= 0 | +105.8 ps after placement (ideal clocks) | R01 | `cfd6110` |
 | setup, `func`, SS, `maia_bisr` | slack >= 0 | +101.6 ps after placement (ideal clocks) | R02 | `cfd6110` |
-| setup and hold in every mode at SS and FF, `maia_quad` | met | met in sign-off's slack check (54 of 54) on the routed partition; its whole run fails elsewhere | R05 | see R05 |
+| setup and hold in every mode at SS and FF, `maia_quad` | met | met in sign-off's slack check (54 of 54) on the routed partition; its whole run fails elsewhere | R05 | `afb0146` |
 | setup and hold in every mode at SS and FF, `maia_bisr` | met | not run (no clock tree yet) | | |
 | SLVT share of cells | at most 32% per level | partition 13.8%, top 13.0% after placement | R01, R02 | `cfd6110` |
 | static IR at 1.25x peak functional power | 3% (1.9% top, 0.5% partition) | not run | | |
 | static IR at 1.25x shift power | 3% | not run | | |
-| hold buffers, `maia_quad` | under 8% of cell area | 1.78% after routing (flow report) | R05 | see R05 |
+| hold buffers, `maia_quad` | under 8% of cell area | 1.78% after routing (flow report) | R05 | `afb0146` |
 | hold buffers, `maia_bisr` | under 8% of cell area | not run | | |
 | cells, `maia_quad` (estimate 25,000) | at most 50,000 | 30,155 at first synthesis (29,556 placed) | R01 | `cfd6110` |
 | cells, `maia_bisr` (estimate 15,000) | at most 30,000 | 15,967 at first synthesis (15,856 placed) | R02 | `cfd6110` |
