@@ -3,8 +3,8 @@ R05: maia_quad through clock tree, routing and GDS
 
 ``make route-quad NUM_CORES=6`` from the stitched partition (placement and
 stitch as at commit ``171f659``), with the clock tree, routing and final stages
-of commit ``afb0146`` before the three fixes listed at the end. The
-stage figures are OpenROAD's with our extraction at the end (SS for setup, FF
+as committed in ``afb0146`` except for the three fixes listed at the end, which
+came after the run. The stage figures are OpenROAD's with our extraction at the end (SS for setup, FF
 for hold, one corner a session). ``signoff run --only timing,layout`` then ran
 on this layout, from a scratch copy of ``signoff/maia_quad.toml`` with a
 ``[files]`` table naming ``1_synth.v``, ``11_final.odb`` and ``11_final.gds``.
