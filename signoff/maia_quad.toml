@@ -1,6 +1,11 @@
 include = "signoff/maia_quad.limits.toml"
 design = "designs/maia_quad.json"
 
+[files]
+synth = "build/flow/maia_quad/1_synth.v"
+odb = "build/flow/maia_quad/11_final.odb"
+gds = "build/flow/maia_quad/11_final.gds"
+
 # Modes and port budgets
 [[mode]]
 name = "func"
