@@ -91,9 +91,12 @@ KLayout and Python 3.11 with pytest (installed by `.ci/run`).
 
 This is what CI runs: the model's unit tests, `signoff run --only
 lock,design,bench,mutants` at both levels, the flow of `maia_quad` through
-placement with its stage gate, the partition's abstract, the top's synthesis,
-`signoff run --early` on both levels, the floorplan check and the flow's own
-tests.
+placement (with its stage gate) and scan stitching, the partition's abstract,
+the top's synthesis, `signoff run --early` on both levels, the floorplan check
+and the flow's own tests. It takes about 15 minutes on 15 cores.
+
+`make place`, `make route-quad` and `make scan-sim-quad` (or `-bisr`) run the
+longer stages outside CI, each level's databases under `build/flow/`.
 
 ## Layout of the repository
 
