@@ -4,9 +4,10 @@ Design review
 The plan was reviewed against the requirements by reviewers who had no part in
 it and worked concrete cases through it. Each finding below is a failing case
 that was shown, with its severity, the fix now in the specification, and the
-test or run that covers it. A second pass over the plan added findings 15 to 20,
-and the change of the candidate table that followed from finding 18 was reviewed
-in the same way (finding 21).
+test or run that covers it. A second pass over the plan added findings 15 to 20.
+The change of the candidate table that followed from finding 18 changes the
+architecture, so its own weak cases are entered as finding 21, each with the
+model test that counts them.
 
 The last column says where each finding stands, with the run that showed it
 (records in ``runs/``). "open" means that the test or run does not exist yet or
