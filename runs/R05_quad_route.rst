@@ -122,4 +122,24 @@ higher in the tree, as the macros are, and is not fixed. The clock slew at TT
 was 28.3 ps (the sign-off limit is 60 ps); the SDC sets no clock slew limit of
 its own.
 
-Not run: DRC and LVS (left out by ``--only timing,layout``) and the top.
+A second run, ``signoff run signoff/maia_quad.toml --only
+structure,crossings,drc,lvs``, on the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - note
+   * - drc
+     - pass
+     - the flow's KLayout deck on 44 of the die's 216 windows; 15,524 markers
+       in 13 rules that stock blocks break too are not judged
+   * - lvs
+     - pass, 7 of 7
+     - metal and vias traced to every cell pin; the macros are black boxes
+   * - structure, crossings
+     - error
+     - Yosys stops on the same ``scan_enable_leaf_0`` name clash as power
+
+Not run: the top, and a whole ``signoff run`` at either level.

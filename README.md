@@ -13,7 +13,7 @@ controller.
 The design is **not signed off**. Both levels are placed on the planned
 floorplan with their scan chains stitched, and the partition is routed to GDS
 with setup and hold met at SS and FF in every mode. The partition's whole
-sign-off still fails on five checks (R05), and the top's clock tree, routing
+sign-off still fails or stops on seven checks (R05), and the top's clock tree, routing
 and sign-off are the next work.
 
 ## Targets
@@ -57,7 +57,8 @@ pass at both levels. What is known to be open:
 - The partition has been through clock tree and routing once (R05). Its
   `signoff run --only timing,layout` failed parasitics, power, ir, electrical
   and clocks (port skew 88.7 ps against 50 ps); three causes are fixed in the
-  scripts and not rerun. DRC and LVS were not run.
+  scripts and not rerun. DRC (on 44 of 216 windows) and LVS pass on it;
+  structure and crossings stop on the same name clash as power.
 - The top has no clock tree, routing, GDS or hand-off views yet; no IR map
   exists; no whole `signoff run` has been made at either level.
 - Five `scan_in` ports of the top drive up to 60 ps over the slew limit after
