@@ -13,8 +13,8 @@ controller.
 The design is **not signed off**. Both levels are placed on the planned
 floorplan with their scan chains stitched, and the partition is routed to GDS
 with setup and hold met at SS and FF in every mode. The partition's whole
-sign-off still fails or stops on seven checks (R05), and the top's clock tree, routing
-and sign-off are the next work.
+sign-off still fails or stops on seven checks (R05), and the top's clock tree,
+routing and sign-off are the next work.
 
 ## Targets
 
@@ -30,7 +30,7 @@ timing views.
 | vector interval over whole sectors, stalls included | (reported) | 20.3 cycles | R03 (bench `workload`) | `5879919` |
 | overlap of accumulation and search (power window) | non-zero | 1,459 cycles | R03 (bench `workload`) | `5879919` |
 | setup, `func`, SS, `maia_quad` | slack >= 0 | +105.8 ps after placement (ideal clocks) | R01 | `cfd6110` |
-| setup, `func`, SS, `maia_bisr` | slack >= 0 | +101.6 ps after placement (ideal clocks) | R02 | `cfd6110` |
+| setup, `func`, SS, `maia_bisr` | slack >= 0 | +24.2 ps after placement with the stitched partition's views (ideal clocks); +101.6 ps before stitching | R04, R02 | `171f659`, `cfd6110` |
 | setup and hold in every mode at SS and FF, `maia_quad` | met | met in sign-off's slack check (54 of 54) on the routed partition; its whole run fails elsewhere | R05 | `afb0146` |
 | setup and hold in every mode at SS and FF, `maia_bisr` | met | not run (no clock tree yet) | | |
 | SLVT share of cells | at most 32% per level | partition 13.8%, top 13.0% after placement | R01, R02 | `cfd6110` |
