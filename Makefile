@@ -35,13 +35,13 @@ test:
 	$(PYTHON) -m pytest -q tests
 
 test-function:
-	signoff run signoff/maia_quad.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_maia_quad
-	signoff run signoff/maia_bisr.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_maia_bisr
+	signoff run signoff/maia_quad.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_maia_quad
+	signoff run signoff/maia_bisr.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_maia_bisr
 
 test-flow:
 	$(MAKE) --no-print-directory detail-place-quad stitch-quad abstract-quad synth-bisr
 	signoff run signoff/maia_quad.toml --early $(BUILD)/maia_quad/5_global_place.odb --out build/signoff/early_maia_quad
-	signoff run signoff/maia_bisr.toml --early $(BUILD)/maia_bisr/1_synth.v --out build/signoff/early_maia_bisr
+	signoff run signoff/maia_bisr.toml --early $(BUILD)/maia_bisr/1_synth.v -D quad_views=$(BUILD)/maia_quad/abstract --out build/signoff/early_maia_bisr
 	$(PYTHON) scripts/check_floorplan.py
 
 # Count slice alone, synthesized like the partition and timed at SS
@@ -84,11 +84,15 @@ $(foreach s,$(STAGES) global-place detail-place abstract image gate stitch,$(s)-
 # The top's floorplan needs the partition's abstract.
 $(foreach s,floorplan pdn scan place global-place detail-place image,$(s)-bisr): abstract-quad
 
-# Clock tree to GDS
+# Clock tree to GDS. From the clock tree on, the top reads the routed
+# partition's views, whose port latency its tree is delayed to.
 ROUTE_STAGES = cts global-route detail-route final route
+views_for = $(if $(filter maia_bisr,$(level)),QUAD_ABSTRACT=$(CURDIR)/$(BUILD)/maia_quad/final QUAD_VIEWS=$(CURDIR)/$(BUILD)/maia_quad/final)
 .PHONY: $(foreach s,$(ROUTE_STAGES),$(s)-quad $(s)-bisr)
 $(foreach s,$(ROUTE_STAGES),$(s)-quad $(s)-bisr):
-	$(MAKE) --no-print-directory DESIGN=$(level) $(abstract_for) $(stage)
+	$(MAKE) --no-print-directory DESIGN=$(level) $(views_for) $(stage)
+
+$(foreach s,$(ROUTE_STAGES),$(s)-bisr): final-quad
 
 else
 
@@ -97,11 +101,29 @@ include flow/$(DESIGN)/config.mk
 RUN       = $(CURDIR)/$(BUILD)/$(DESIGN)
 export RUN_DIR := $(RUN)
 export DESIGN_NAME
+ifdef QUAD_VIEWS
+export QUAD_VIEWS
+endif
 
 # Placement is judged with the func SDC of the constraints folder once it
 # exists, and until then with a clock-only SDC of our own.
 FUNC_SDC := $(firstword $(wildcard $(CURDIR)/constraints/$(DESIGN)_func.sdc) $(RUN)/clock_only.sdc)
 export FUNC_SDC
+
+# Stages follow the content of their scripts and sources, not their dates:
+# a checksum file changes only when the content does, and is dated at the
+# epoch when first made, so a fresh checkout trusts the databases it finds.
+STAMPS = $(CURDIR)/$(BUILD)/stamps
+sum = $(patsubst $(CURDIR)/%,$(STAMPS)/%.sum,$(abspath $(1)))
+
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@new=$$(md5sum <$(CURDIR)/$*); \
+	if [ ! -f $@ ]; then echo "$$new" >$@; touch -d @0 $@; \
+	elif [ "$$(cat $@)" != "$$new" ]; then echo "$$new" >$@; echo "changed: $*"; fi
+
+.PHONY: FORCE
+FORCE:
 
 OPENROAD = cd $(RUN) && timeout $(RUN_LIMIT) openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
@@ -133,52 +155,54 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(DESIGN)/config.mk WORK_HOME=$(ORFS_WORK) \
 	SDC_FILE=$(RUN)/clock_only.sdc NUM_CORES=$(NUM_CORES) SKIP_REPORT_METRICS=1
 
-$(RUN)/1_synth.v: $(VERILOG_FILES) flow/$(DESIGN)/config.mk $(RUN)/clock_only.sdc | $(RUN)
+$(RUN)/1_synth.v: $(call sum,$(VERILOG_FILES)) $(call sum,flow/$(DESIGN)/config.mk) $(RUN)/clock_only.sdc | $(RUN)
 	rm -rf $(ORFS_WORK)
 	timeout $(RUN_LIMIT) $(ORFS) $(ORFS_RESULTS)/1_2_yosys.v
 	perl -0pe "s/maia_quad\s*#\((?:\s*\.\w+\(\d+'[bdh][0-9a-fA-F]+\),?)*\s*\)/maia_quad/g" $(ORFS_RESULTS)/1_2_yosys.v >$@
 	cp $(ORFS_WORK)/reports/asap7/$(DESIGN)/base/synth_stat.txt $(RUN)/synth_stat.txt
 
 # Floorplan to detailed placement, one database a stage
-$(RUN)/2_floorplan.odb: $(RUN)/1_synth.v $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/setup.tcl $(PIN_ORDER) flow/$(DESIGN)/config.mk
+$(RUN)/2_floorplan.odb: $(RUN)/1_synth.v $(call sum,$(FLOW_SCRIPTS)/floorplan.tcl) $(call sum,$(FLOW_SCRIPTS)/setup.tcl) $(call sum,$(PIN_ORDER)) $(call sum,flow/$(DESIGN)/config.mk)
 	$(OPENROAD) $(FLOW_SCRIPTS)/floorplan.tcl 2>&1 | tee floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
-$(RUN)/3_pdn.odb: $(RUN)/2_floorplan.odb $(FLOW_SCRIPTS)/pdn.tcl
+$(RUN)/3_pdn.odb: $(RUN)/2_floorplan.odb $(call sum,$(FLOW_SCRIPTS)/pdn.tcl)
 	$(OPENROAD) $(FLOW_SCRIPTS)/pdn.tcl 2>&1 | tee pdn.log; test $${PIPESTATUS[0]} -eq 0
 
-$(RUN)/4_scan.odb: $(RUN)/3_pdn.odb $(FLOW_SCRIPTS)/scan.tcl
+$(RUN)/4_scan.odb: $(RUN)/3_pdn.odb $(call sum,$(FLOW_SCRIPTS)/scan.tcl)
 	$(OPENROAD) $(FLOW_SCRIPTS)/scan.tcl 2>&1 | tee scan.log; test $${PIPESTATUS[0]} -eq 0
 
-$(RUN)/5_global_place.odb: $(RUN)/4_scan.odb $(FLOW_SCRIPTS)/global_place.tcl $(FLOW_SCRIPTS)/gate.tcl $(FLOW_SCRIPTS)/setup.tcl $(FUNC_SDC)
+$(RUN)/5_global_place.odb: $(RUN)/4_scan.odb $(call sum,$(FLOW_SCRIPTS)/global_place.tcl) $(call sum,$(FLOW_SCRIPTS)/gate.tcl) $(call sum,$(FLOW_SCRIPTS)/setup.tcl) $(call sum,$(FUNC_SDC))
 	$(OPENROAD) $(FLOW_SCRIPTS)/global_place.tcl 2>&1 | tee global_place.log; test $${PIPESTATUS[0]} -eq 0
 
-$(RUN)/6_detail_place.odb: $(RUN)/5_global_place.odb $(FLOW_SCRIPTS)/detail_place.tcl
+$(RUN)/6_detail_place.odb: $(RUN)/5_global_place.odb $(call sum,$(FLOW_SCRIPTS)/detail_place.tcl)
 	$(OPENROAD) $(FLOW_SCRIPTS)/detail_place.tcl 2>&1 | tee detail_place.log; test $${PIPESTATUS[0]} -eq 0
 
 # Scan chains stitched by location
-$(RUN)/7_stitch.odb: $(RUN)/6_detail_place.odb $(FLOW_SCRIPTS)/stitch.tcl
+$(RUN)/7_stitch.odb: $(RUN)/6_detail_place.odb $(call sum,$(FLOW_SCRIPTS)/stitch.tcl)
 	$(OPENROAD) $(FLOW_SCRIPTS)/stitch.tcl 2>&1 | tee stitch.log; test $${PIPESTATUS[0]} -eq 0
 
 # Clock tree, routing and the final database, one database a stage
-$(RUN)/8_cts.odb: $(RUN)/7_stitch.odb $(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/corners.tcl $(FUNC_SDC)
+$(RUN)/8_cts.odb: $(RUN)/7_stitch.odb $(call sum,$(FLOW_SCRIPTS)/cts.tcl) $(call sum,$(FLOW_SCRIPTS)/port_skew.tcl) $(call sum,$(FLOW_SCRIPTS)/port_registers.tcl) $(call sum,$(FLOW_SCRIPTS)/partition_delay.tcl) $(call sum,$(FLOW_SCRIPTS)/corners.tcl) $(call sum,$(FUNC_SDC))
 	$(OPENROAD) $(FLOW_SCRIPTS)/cts.tcl 2>&1 | tee cts.log; test $${PIPESTATUS[0]} -eq 0
 
-$(RUN)/9_global_route.odb: $(RUN)/8_cts.odb $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/corners.tcl
+$(RUN)/9_global_route.odb: $(RUN)/8_cts.odb $(call sum,$(FLOW_SCRIPTS)/global_route.tcl) $(call sum,$(FLOW_SCRIPTS)/port_registers.tcl) $(call sum,$(FLOW_SCRIPTS)/corners.tcl)
 	$(OPENROAD) $(FLOW_SCRIPTS)/global_route.tcl 2>&1 | tee global_route.log; test $${PIPESTATUS[0]} -eq 0
 
-$(RUN)/10_detail_route.odb: $(RUN)/9_global_route.odb $(FLOW_SCRIPTS)/detail_route.tcl
+$(RUN)/10_detail_route.odb: $(RUN)/9_global_route.odb $(call sum,$(FLOW_SCRIPTS)/detail_route.tcl)
 	$(OPENROAD) $(FLOW_SCRIPTS)/detail_route.tcl 2>&1 | tee detail_route.log; test $${PIPESTATUS[0]} -eq 0
 
-$(RUN)/11_final.odb: $(RUN)/10_detail_route.odb $(FLOW_SCRIPTS)/final.tcl
+$(RUN)/11_final.odb: $(RUN)/10_detail_route.odb $(call sum,$(FLOW_SCRIPTS)/final.tcl)
 	$(OPENROAD) $(FLOW_SCRIPTS)/final.tcl 2>&1 | tee final.log; test $${PIPESTATUS[0]} -eq 0
 
 # Views of the routed block, one corner a session. The slow session writes
-# the LEF last, so the target stands only when both corners are done.
-$(RUN)/11_final.lef: $(RUN)/11_final.odb $(FLOW_SCRIPTS)/final_views.tcl $(FUNC_SDC)
+# the LEF last, so the target stands only when every corner is done.
+VIEWS = $(RUN)/final/$(DESIGN).lef
+$(VIEWS): $(RUN)/11_final.odb $(call sum,$(FLOW_SCRIPTS)/final_views.tcl) $(call sum,$(FLOW_SCRIPTS)/port_registers.tcl) $(call sum,$(FUNC_SDC))
 	cd $(RUN) && LIB_CORNER=FF timeout $(RUN_LIMIT) openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(FLOW_SCRIPTS)/final_views.tcl 2>&1 | tee final_fast.log; test $${PIPESTATUS[0]} -eq 0
+	cd $(RUN) && LIB_CORNER=TT timeout $(RUN_LIMIT) openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(FLOW_SCRIPTS)/final_views.tcl 2>&1 | tee final_typical.log; test $${PIPESTATUS[0]} -eq 0
 	cd $(RUN) && LIB_CORNER=SS timeout $(RUN_LIMIT) openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(FLOW_SCRIPTS)/final_views.tcl 2>&1 | tee final_slow.log; test $${PIPESTATUS[0]} -eq 0
 
-$(RUN)/11_final.png: $(RUN)/11_final.odb $(FLOW_SCRIPTS)/final_image.tcl
+$(RUN)/11_final.png: $(RUN)/11_final.odb $(call sum,$(FLOW_SCRIPTS)/final_image.tcl)
 	cd $(RUN) && timeout 600 openroad -no_init -no_splash -exit $(FLOW_SCRIPTS)/final_image.tcl >final_image.log 2>&1 \
 		|| { cat final_image.log; exit 1; }
 	@ls -l $@
@@ -187,8 +211,8 @@ $(RUN)/11_final.png: $(RUN)/11_final.odb $(FLOW_SCRIPTS)/final_image.tcl
 cts:          $(RUN)/8_cts.odb
 global-route: $(RUN)/9_global_route.odb
 detail-route: $(RUN)/10_detail_route.odb
-final:        $(RUN)/11_final.odb $(RUN)/11_final.lef
-route:        $(RUN)/11_final.odb $(RUN)/11_final.lef $(RUN)/11_final.png
+final:        $(RUN)/11_final.odb $(VIEWS)
+route:        $(RUN)/11_final.odb $(VIEWS) $(RUN)/11_final.png
 
 # Stage gate alone, on the globally placed database
 GATE_DB ?= 5_global_place.odb
@@ -197,13 +221,13 @@ gate:
 
 # Abstract of the placed and stitched partition, one corner a session
 ABSTRACT_DIR = $(RUN)/abstract
-$(ABSTRACT_DIR)/maia_quad.lef: $(RUN)/7_stitch.odb $(FUNC_SDC) $(FLOW_SCRIPTS)/abstract.tcl
+$(ABSTRACT_DIR)/maia_quad.lef: $(RUN)/7_stitch.odb $(call sum,$(FUNC_SDC)) $(call sum,$(FLOW_SCRIPTS)/abstract.tcl)
 	@mkdir -p $(ABSTRACT_DIR)
 	cd $(RUN) && LIB_CORNER=SS ABSTRACT_LEF=1 timeout $(RUN_LIMIT) openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(FLOW_SCRIPTS)/abstract.tcl 2>&1 | tee abstract_slow.log; test $${PIPESTATUS[0]} -eq 0
 	cd $(RUN) && LIB_CORNER=FF timeout $(RUN_LIMIT) openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(FLOW_SCRIPTS)/abstract.tcl 2>&1 | tee abstract_fast.log; test $${PIPESTATUS[0]} -eq 0
 	cd $(RUN) && LIB_CORNER=TT timeout $(RUN_LIMIT) openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(FLOW_SCRIPTS)/abstract.tcl 2>&1 | tee abstract_typical.log; test $${PIPESTATUS[0]} -eq 0
 
-$(RUN)/6_detail_place.png: $(RUN)/6_detail_place.odb $(FLOW_SCRIPTS)/image.tcl
+$(RUN)/6_detail_place.png: $(RUN)/6_detail_place.odb $(call sum,$(FLOW_SCRIPTS)/image.tcl)
 	cd $(RUN) && timeout 600 openroad -no_init -no_splash -exit $(FLOW_SCRIPTS)/image.tcl >image.log 2>&1 \
 		|| { cat image.log; exit 1; }
 	@ls -l $@

@@ -1,6 +1,16 @@
 include = "signoff/maia_bisr.limits.toml"
 design = "designs/maia_bisr.json"
 
+# Views of the routed partition; before it is routed (CI), those of the
+# placed partition: -D quad_views=build/flow/maia_quad/abstract
+[vars]
+quad_views = "build/flow/maia_quad/final"
+
+[files]
+synth = "build/flow/maia_bisr/1_synth.v"
+odb = "build/flow/maia_bisr/11_final.odb"
+gds = "build/flow/maia_bisr/11_final.gds"
+
 # Modes and port budgets
 [[mode]]
 name = "func"
@@ -34,12 +44,13 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
 
-# The partition, hardened once and placed four times; views from the placed
-# partition until it is routed
+# The partition, hardened once and placed four times, by the views of its
+# routed layout
 [[macro]]
 name = "maia_quad"
-lef = "build/flow/maia_quad/abstract/maia_quad.lef"
-lib = { slow = "build/flow/maia_quad/abstract/maia_quad_slow.lib", typical = "build/flow/maia_quad/abstract/maia_quad_typical.lib", fast = "build/flow/maia_quad/abstract/maia_quad_fast.lib" }
+lef = "$quad_views/maia_quad.lef"
+gds = "build/flow/maia_quad/11_final.gds"
+lib = { slow = "$quad_views/maia_quad_slow.lib", typical = "$quad_views/maia_quad_typical.lib", fast = "$quad_views/maia_quad_fast.lib" }
 
 [[inserted]]
 hold = { test_mode = 0, scan_enable = 0 }

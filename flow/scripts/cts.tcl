@@ -97,10 +97,11 @@ repair_design
 
 # The tree builder balances the macros on a tree of their own, apart from the
 # registers that drive their 690 inputs. Their clock pins come off the net
-# here and go back on the register tree once it is built.
+# here and go back on the register tree once it is built. The partitions at
+# the top stay on their clock muxes.
 set macro_pins {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
     set iterm [$inst findITerm clk]
     lappend macro_pins $iterm
     $iterm disconnect
@@ -115,7 +116,8 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
 
 # Each macro gets a BUFx12 of its own beside its clock pin (the pin takes
 # 25 fF), fed from the input of the tree buffer two levels above the leaf
-# buffer nearest to it. The macro is then clocked ahead of the registers
+# buffer nearest to it. A leaf counts when only buffers, up to the port or
+# the clock mux at the top, lie ahead of it. The macro is then clocked ahead of the registers
 # around it. Hung straight on a tree net, or on a BUFx4 one level lower, it
 # came 20 to 40 ps after them.
 proc ungated {buffer} {
@@ -125,6 +127,9 @@ proc ungated {buffer} {
       return 1
     }
     set buffer [$driver getInst]
+    if {[string match *_mux.u_mux [$buffer getName]]} {
+      return 1
+    }
     if {![string match BUF* [[$buffer getMaster] getName]]} {
       return 0
     }
@@ -199,11 +204,17 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 read_constraints
+if {[info exists ::env(QUAD_VIEWS)]} {
+  source $::env(FLOW_SCRIPTS)/partition_delay.tcl
+  read_constraints
+}
 file mkdir reports
 sta::redirect_file_begin reports/8_latency.rpt
 report_clock_latency -include_internal_latency
 sta::redirect_file_end
 report_stage 8_cts_tree
+
+source $::env(FLOW_SCRIPTS)/port_skew.tcl
 
 # Setup first, then hold with the HB delay cells, which the platform bars
 # everywhere else

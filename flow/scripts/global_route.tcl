@@ -40,5 +40,7 @@ connect_supplies
 
 estimate_parasitics -global_routing
 report_stage 9_global_route
+source $::env(FLOW_SCRIPTS)/port_registers.tcl
+report_port_skew 9_global_route [port_registers]
 
 write_db 9_global_route.odb
