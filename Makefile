@@ -12,7 +12,7 @@ export PIN_ORDER     := $(CURDIR)/flow/pins/north_order.txt
 
 STAGES = synth floorplan pdn scan place
 
-.PHONY: help test test-function test-flow count-slice place scan-sim-quad scan-sim-bisr $(foreach s,$(STAGES) global-place detail-place abstract image gate stitch,$(s)-quad $(s)-bisr) check-floorplan
+.PHONY: help test test-function test-flow count-slice place signoff reset-check flat-timing cell-mix scan-sim-quad scan-sim-bisr $(foreach s,$(STAGES) global-place detail-place abstract image gate stitch,$(s)-quad $(s)-bisr) check-floorplan
 
 help:
 	@echo "make place                  both levels through detailed placement"
@@ -20,6 +20,8 @@ help:
 	@echo "make abstract-quad          LEF and Liberty of the placed partition"
 	@echo "make route-quad             the partition from the clock tree to GDS and its views"
 	@echo "make scan-sim-quad|-bisr    scan shift simulation through every chain"
+	@echo "make reset-check            four-state reset check of both levels"
+	@echo "make signoff                both levels to GDS, the sign-off command and our own checks"
 	@echo "make check-floorplan        hold the placed partition to the floorplan plan"
 	@echo "make test                   the checks that CI runs"
 	@echo "NUM_CORES=$(NUM_CORES)"
@@ -62,12 +64,41 @@ ifndef DESIGN
 
 place: place-quad place-bisr
 
-# Scan shift simulation through every chain of the stitched netlist
-scan-sim-quad: stitch-quad
+# Scan shift simulation through every chain of the routed netlist, with one
+# capture compared against the stitched netlist
+scan-sim-quad: route-quad
 	timeout 1800 $(PYTHON) scripts/scan_sim.py maia_quad
 
-scan-sim-bisr: stitch-quad stitch-bisr
+scan-sim-bisr: route-quad route-bisr
 	timeout 3600 $(PYTHON) scripts/scan_sim.py maia_bisr
+
+# Four-state reset check of both levels, on the RTL and the routed netlists
+reset-check: route-quad route-bisr
+	timeout 600 $(PYTHON) scripts/reset_check.py maia_quad
+	timeout 600 $(PYTHON) scripts/reset_check.py maia_quad --netlist $(BUILD)/maia_quad/11_final.v --work build/reset_check/maia_quad_netlist
+	timeout 600 $(PYTHON) scripts/reset_check.py maia_bisr
+	timeout 1800 $(PYTHON) scripts/reset_check.py maia_bisr --work build/reset_check/maia_bisr_netlist --netlist $(BUILD)/maia_bisr/11_final.v $(BUILD)/maia_quad/11_final.v
+
+# Flat timing of both levels in every mode at SS and FF, from the sign-off
+# runs' netlists and parasitics
+flat-timing:
+	timeout 3600 $(PYTHON) scripts/flat_timing.py
+
+# SLVT share and hold-buffer area of each level
+cell-mix: route-quad route-bisr
+	timeout 600 $(PYTHON) scripts/cell_mix.py maia_quad maia_bisr
+
+# Sign-off: both levels rebuilt to GDS, the sign-off command on each, and
+# then the checks of our own. Every step runs, and any failure fails the
+# target at the end.
+OWN_CHECKS = scan-sim-quad scan-sim-bisr reset-check flat-timing cell-mix
+signoff:
+	$(MAKE) --no-print-directory route-quad route-bisr
+	status=0; \
+	signoff run signoff/maia_quad.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/maia_bisr.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 # Front targets, one inner make per level
 quad_DESIGN = maia_quad
@@ -113,7 +144,7 @@ export FUNC_SDC
 # Stages follow the content of their scripts and sources, not their dates:
 # a checksum file changes only when the content does, and is dated at the
 # epoch when first made, so a fresh checkout trusts the databases it finds.
-STAMPS = $(CURDIR)/$(BUILD)/stamps
+STAMPS = $(CURDIR)/$(BUILD)/stamps/$(DESIGN)
 sum = $(patsubst $(CURDIR)/%,$(STAMPS)/%.sum,$(abspath $(1)))
 
 $(STAMPS)/%.sum: FORCE
@@ -182,10 +213,10 @@ $(RUN)/7_stitch.odb: $(RUN)/6_detail_place.odb $(call sum,$(FLOW_SCRIPTS)/stitch
 	$(OPENROAD) $(FLOW_SCRIPTS)/stitch.tcl 2>&1 | tee stitch.log; test $${PIPESTATUS[0]} -eq 0
 
 # Clock tree, routing and the final database, one database a stage
-$(RUN)/8_cts.odb: $(RUN)/7_stitch.odb $(call sum,$(FLOW_SCRIPTS)/cts.tcl) $(call sum,$(FLOW_SCRIPTS)/port_skew.tcl) $(call sum,$(FLOW_SCRIPTS)/port_registers.tcl) $(call sum,$(FLOW_SCRIPTS)/partition_delay.tcl) $(call sum,$(FLOW_SCRIPTS)/corners.tcl) $(call sum,$(FUNC_SDC))
+$(RUN)/8_cts.odb: $(RUN)/7_stitch.odb $(call sum,$(FLOW_SCRIPTS)/cts.tcl) $(call sum,$(FLOW_SCRIPTS)/port_skew.tcl) $(call sum,$(FLOW_SCRIPTS)/port_registers.tcl) $(if $(QUAD_VIEWS),$(call sum,$(FLOW_SCRIPTS)/partition_delay.tcl)) $(call sum,$(FLOW_SCRIPTS)/corners.tcl) $(call sum,$(FUNC_SDC))
 	$(OPENROAD) $(FLOW_SCRIPTS)/cts.tcl 2>&1 | tee cts.log; test $${PIPESTATUS[0]} -eq 0
 
-$(RUN)/9_global_route.odb: $(RUN)/8_cts.odb $(call sum,$(FLOW_SCRIPTS)/global_route.tcl) $(call sum,$(FLOW_SCRIPTS)/port_registers.tcl) $(call sum,$(FLOW_SCRIPTS)/corners.tcl)
+$(RUN)/9_global_route.odb: $(RUN)/8_cts.odb $(call sum,$(FLOW_SCRIPTS)/global_route.tcl) $(call sum,$(FLOW_SCRIPTS)/hold_mend.tcl) $(call sum,$(FLOW_SCRIPTS)/port_registers.tcl) $(call sum,$(FLOW_SCRIPTS)/corners.tcl)
 	$(OPENROAD) $(FLOW_SCRIPTS)/global_route.tcl 2>&1 | tee global_route.log; test $${PIPESTATUS[0]} -eq 0
 
 $(RUN)/10_detail_route.odb: $(RUN)/9_global_route.odb $(call sum,$(FLOW_SCRIPTS)/detail_route.tcl)

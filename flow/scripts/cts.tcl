@@ -11,6 +11,50 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # chains scan_out[0] and scan_out[2].
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 
+# At the top, a port that lies on a partition's own pin (the fail-vector
+# ports on the north edge) keeps its straight connection, because the
+# partition buffers the pin inside. A port buffer there could only be placed
+# beyond the partition and would cross it, where no track is free below M7.
+if {[info exists ::env(QUAD_VIEWS)]} {
+  set reach [dbu 2.0]
+  set unbuffered 0
+  foreach bterm [$block getBTerms] {
+    set port_net [$bterm getNet]
+    set iterms [$port_net getITerms]
+    if {[llength $iterms] != 1} {
+      continue
+    }
+    set buffer [[lindex $iterms 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set input [$buffer findITerm A]
+    set output [$buffer findITerm Y]
+    set inner_net [expr {[$bterm getIoType] eq "INPUT" ? [$output getNet] : [$input getNet]}]
+    set inner {}
+    foreach iterm [$inner_net getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        lappend inner $iterm
+      }
+    }
+    if {[llength $inner] != 1 || ![[[lindex $inner 0] getInst] getMaster] isBlock]} {
+      continue
+    }
+    set port_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set pin_box [[lindex $inner 0] getBBox]
+    if {abs([$pin_box xMin] - $port_x) > $reach && abs([$pin_box xMax] - $port_x) > $reach} {
+      continue
+    }
+    [lindex $inner 0] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $inner_net
+    [lindex $inner 0] connect $port_net
+    incr unbuffered
+  }
+  puts "cts: $unbuffered ports left on their partition pins"
+}
+
 # Scan enable tree
 # repair_design in placement left scan_enable as a chain of about 50 buffers,
 # 2 ns at SS, where capture leaves it 1 ns. The chain is replaced by a tree

@@ -40,6 +40,11 @@ foreach vt $::env(ASAP7_USE_VT) {
   lappend gds_files $platform_dir/gds/asap7sc7p5t_28_[vt_tag $vt]_220121a.gds
 }
 lappend lefs {*}$::env(ADDITIONAL_LEFS)
+
+# The top takes the routed partition's layout in place of its abstract
+if {[info exists ::env(QUAD_VIEWS)]} {
+  lappend gds_files [file normalize [file join $::env(QUAD_VIEWS) .. 11_final.gds]]
+}
 exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py \
   --template $platform_dir/KLayout/asap7.lyt --output 11_final.lyt \
   --lef-files {*}$lefs --reference-dir [pwd]

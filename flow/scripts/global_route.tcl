@@ -28,7 +28,9 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -max_passes 20 -verbose
 set hold_cells [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 8 -max_buffer_percent 20 -verbose
+set hold_margin 8
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -verbose
+source $::env(FLOW_SCRIPTS)/hold_mend.tcl
 set_dont_use $hold_cells
 
 global_route -start_incremental
@@ -41,6 +43,6 @@ connect_supplies
 estimate_parasitics -global_routing
 report_stage 9_global_route
 source $::env(FLOW_SCRIPTS)/port_registers.tcl
-report_port_skew 9_global_route [port_registers]
+report_port_skew 9_global_route [port_registers] slow
 
 write_db 9_global_route.odb

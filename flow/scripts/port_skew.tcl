@@ -8,11 +8,20 @@
 # the late registers of its old leaf and fed from the input of the old leaf's
 # driver, which drops one level of the tree. Registers behind a clock gate
 # move the gate's clock pin up one level instead. A move stands only if it
-# brings the registers nearer the mean.
+# brings the registers nearer the mean, and is tried only where the new
+# driver is within reach of the registers: hung on distant tree nets, ten
+# such buffers estimated well at placement and came 126 ps late at global
+# route, behind a wire with 379 ps of slew.
 
 set port_skew_target 20.0
+set port_skew_reach 25.0
 
 source $::env(FLOW_SCRIPTS)/port_registers.tcl
+
+proc distance_um {inst x y} {
+  lassign [$inst getLocation] inst_x inst_y
+  return [microns [expr {abs($inst_x - $x) + abs($inst_y - $y)}]]
+}
 
 # Driver instance of the net on an input pin, or "" at a port
 proc driver_of {iterm} {
@@ -39,7 +48,7 @@ proc clock_input {inst} {
 
 set block [ord::get_db_block]
 set registers [port_registers]
-lassign [report_port_skew "port skew" $registers] arrivals mean
+lassign [report_port_skew "port skew" $registers slow] arrivals mean
 
 set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set index 0
@@ -77,7 +86,8 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         break
       }
     }
-    set before [lmap name $names {clock_arrival $name}]
+    set now [register_clock_arrivals slow]
+    set before [lmap name $names {dict get $now $name}]
     if {$gate ne ""} {
       set gate_pin [$gate findITerm CLK]
       set old_net [$gate_pin getNet]
@@ -86,6 +96,11 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         continue
       }
       set new_net [[$gate_driver findITerm A] getNet]
+      set new_driver [driver_of [$gate_driver findITerm A]]
+      lassign [$gate getLocation] gate_x gate_y
+      if {$new_driver eq "" || [distance_um $new_driver $gate_x $gate_y] > $port_skew_reach} {
+        continue
+      }
       $gate_pin disconnect
       $gate_pin connect $new_net
       set undo [list $gate_pin $old_net]
@@ -98,12 +113,18 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         incr x $inst_x
         incr y $inst_y
       }
+      set x [expr {$x / [llength $insts]}]
+      set y [expr {$y / [llength $insts]}]
+      set feed_driver [driver_of [clock_input $parent]]
+      if {$feed_driver eq "" || [distance_um $feed_driver $x $y] > $port_skew_reach} {
+        continue
+      }
       set buffer [odb::dbInst_create $block $leaf_master clkbuf_port_$index]
       set net [odb::dbNet_create $block clknet_port_$index]
       $net setSigType CLOCK
       [$buffer findITerm A] connect $feed_net
       [$buffer findITerm Y] connect $net
-      $buffer setLocation [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
+      $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       foreach inst $insts {
         set pin [$inst findITerm CLK]
@@ -120,8 +141,9 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     # Keep the move if the registers came nearer the mean
     set gain 0.0
     set position 0
+    set now [register_clock_arrivals slow]
     foreach name $names {
-      set after [clock_arrival $name]
+      set after [dict get $now $name]
       set gain [expr {$gain + abs([lindex $before $position] - $mean) - abs($after - $mean)}]
       incr position
     }
@@ -145,7 +167,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       estimate_parasitics -placement
     }
   }
-  lassign [report_port_skew "port skew: pass $pass, $moves moves" $registers] arrivals mean
+  lassign [report_port_skew "port skew: pass $pass, $moves moves" $registers slow] arrivals mean
   if {$moves == 0} {
     break
   }
