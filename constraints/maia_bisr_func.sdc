@@ -69,8 +69,13 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # Register port crossings
 # reg_req, reg_write, reg_addr and reg_wdata go from the pins into the core domain, reg_req through its
 # synchronizer. The master holds them from before reg_req rises until the acknowledge, and the core samples
-# them two synchronizer stages later, so each gets its 5 ns outside plus one core period.
-set_max_delay 6000 -ignore_clock_latency -from $register_inputs -to [get_clocks clk]
+# them two synchronizer stages later, so each gets its 5 ns outside plus one core period. Their input delay
+# counts from the mean reg_clk arrival at the port's registers, so the bound counts from there too. The
+# flow loads both corners and takes the slow one's arrival.
+if {[catch {mean_clock_arrival reg_clk} register_latency]} {
+  set register_latency [mean_clock_arrival reg_clk slow]
+}
+set_max_delay [expr {6000 + $register_latency}] -ignore_clock_latency -from $register_inputs -to [get_clocks clk]
 # The port's armed flag crosses into a core synchronizer, bounded to one core period.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # The core's acknowledge goes through two reg_clk stages, and the read data it comes with has settled two

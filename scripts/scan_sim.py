@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift simulation of a stitched level, with Icarus Verilog."""
+"""Scan simulation of a routed level in Icarus Verilog: shift, one capture, and the stitched netlist as reference."""
 
 import argparse
 import os
@@ -63,8 +63,130 @@ def module_ports(netlist_text, name):
     return ports
 
 
+INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*?)\);", re.S | re.M)
+OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
+
+
 def cell_types(netlist_text):
     return set(re.findall(r"^\s*([A-Za-z_]\w*)\s+\\?[^\s(]+\s*\(", netlist_text, re.M)) - {"module"}
+
+
+def simulation_netlist(text):
+    """The netlist with every instance that shares its name with a net of its module renamed.
+
+    Icarus refuses such a name. The scan_enable tree of the routed partition
+    names each buffer like its output net.
+    """
+    renamed = []
+
+    def rename_instances(module):
+        nets = set(re.findall(r"^\s*(?:wire|input|output)\s+(?:\[\d+:\d+\]\s+)?(\S+)\s*;", module.group(0), re.M))
+
+        def rename(header):
+            if header.group(2) not in nets or header.group(1).strip() == "module":
+                return header.group(0)
+            renamed.append(header.group(2))
+            return header.group(1) + header.group(2) + "_cell" + header.group(3)
+
+        return re.sub(r"^(\s*[A-Za-z_]\w*\s+)(\\\S+|[A-Za-z_]\w*)(\s*\()", rename, module.group(0), flags=re.M)
+
+    text = re.sub(r"^\s*module\s+(\w+).*?^\s*endmodule\b", rename_instances, text, flags=re.S | re.M)
+    return text, len(renamed)
+
+
+def pin_bits(value, width):
+    """Net of each bit of a pin connection, bit 0 first."""
+    value = value.strip()
+    if value.startswith("{"):
+        return [part.strip() for part in reversed(value[1:-1].split(","))]
+    if width == 1:
+        return [value]
+    return [f"{value}[{bit}]" for bit in range(width)]
+
+
+def net_drivers(modules, name):
+    """Driver of every net of a module: a leaf cell's output, a submodule's output bit or an assign."""
+    body = modules[name]
+    drivers = {}
+    for cell, instance, connections in INSTANCE.findall(body):
+        if cell == "module":
+            continue
+        pins = {pin: value.strip() for pin, value in re.findall(r"\.(\w+)\s*\(([^()]*)\)", connections)}
+        if cell in modules:
+            ports = module_ports(modules[cell], cell)
+            for port, value in pins.items():
+                direction, width = ports.get(port, ("input", 1))
+                if direction == "output":
+                    for bit, net in enumerate(pin_bits(value, width)):
+                        drivers[net] = ("module", instance, cell, port, bit, pins, ports)
+        else:
+            for pin in OUTPUT_PINS & set(pins):
+                drivers[pins[pin]] = ("cell", instance, cell, pins)
+    for net, source in re.findall(r"^\s*assign\s+(.+?)\s*=\s*(.+?)\s*;", body, re.M):
+        drivers[net.strip()] = ("assign", source.strip())
+    return drivers
+
+
+def trace_back(modules, drivers, name, net):
+    """Flops from an output net back to the input port that feeds them.
+
+    Returns the flop names in shift order, the inversions on the way and the
+    port reached. Buffers, hold cells and inverters are passed, and a
+    submodule is entered through its scan_out and left through its scan_in.
+    """
+    flops = []
+    inversions = 0
+    for _ in range(1000000):
+        if re.fullmatch(r"scan_in\[\d+\]", net):
+            return flops[::-1], inversions, net
+        driver = drivers[name].get(net)
+        if driver is None:
+            raise ScanError(f"net {net or '(open)'} of {name} has no driver")
+        if driver[0] == "assign":
+            net = driver[1]
+        elif driver[0] == "module":
+            _, instance, cell, port, bit, pins, ports = driver
+            if port != "scan_out":
+                raise ScanError(f"the chain leaves {instance} by its port {port}")
+            if cell not in drivers:
+                drivers[cell] = net_drivers(modules, cell)
+            inner, inner_inversions, end = trace_back(modules, drivers, cell, f"scan_out[{bit}]")
+            prefix = instance.lstrip("\\") + "."
+            flops += [prefix + flop for flop in reversed(inner)]
+            inversions += inner_inversions
+            net = pin_bits(pins["scan_in"], ports["scan_in"][1])[int(re.search(r"\d+", end).group())]
+        else:
+            _, instance, cell, pins = driver
+            if "SI" in pins:
+                flops.append(instance.lstrip("\\"))
+                inversions += 1 if pins.get("QN") == net else 0
+                net = pins["SI"]
+            elif re.match(r"(BUF|HB)", cell):
+                net = pins["A"]
+            elif cell.startswith("INV"):
+                inversions += 1
+                net = pins["A"]
+            else:
+                raise ScanError(f"the chain passes {cell} {instance}")
+    raise ScanError(f"the chain from {net} does not end")
+
+
+def trace_chains(text, design, width):
+    """Flop names of every chain of a netlist, from scan_in to scan_out, and their problems."""
+    modules = split_modules(text)
+    drivers = {design: net_drivers(modules, design)}
+    orders, errors = {}, []
+    for index in range(width):
+        try:
+            flops, inversions, end = trace_back(modules, drivers, design, f"scan_out[{index}]")
+        except ScanError as error:
+            errors.append(f"chain {index} cannot be traced: {error}")
+            continue
+        if end != f"scan_in[{index}]":
+            errors.append(f"chain {index} starts at {end}")
+            continue
+        orders[index] = (flops, inversions % 2)
+    return orders, errors
 
 
 def cell_models(types, defined):
@@ -217,64 +339,139 @@ def diagnose(index, stimulus, trace, capture):
     return "no chain length fits the outputs"
 
 
-def run(command, timeout, log):
-    with open(log, "w") as handle:
+def compare(chains, names, routed, stitched, capture):
+    """Unloads of the capture in the routed and the stitched netlist, bit for bit.
+
+    Flop j of a chain (1 at scan_in) leaves at cycle capture + L - j.
+    """
+    errors = []
+    for index, chain in sorted(chains.items()):
+        length = chain["length"]
+        flops = names.get(index, [])
+        differ = [t for t in range(capture, capture + length) if routed[t][index] != stitched[t][index]]
+        chain["differ"] = len(differ)
+        for t in differ[:3]:
+            j = capture + length - t
+            name = flops[j - 1] if len(flops) == length else "?"
+            errors.append(f"chain {index} flop {j} of {length} ({name}) unloads {routed[t][index]} "
+                          f"from the routed netlist and {stitched[t][index]} from the stitched one")
+        if len(differ) > 3:
+            errors.append(f"chain {index}: {len(differ) - 3} more bits differ after capture")
+    return errors
+
+
+def run_together(jobs, timeout):
+    """Runs (command, log) pairs side by side and waits for all of them."""
+    started = time.monotonic()
+    processes = []
+    for command, log in jobs:
+        with open(log, "w") as handle:
+            processes.append((command, log, subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT)))
+    failures = []
+    for command, log, process in processes:
         try:
-            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
+            code = process.wait(timeout=max(1.0, timeout - (time.monotonic() - started)))
         except subprocess.TimeoutExpired:
+            for _, _, other in processes:
+                other.kill()
+                other.wait()
             raise ScanError(f"{command[0]} timed out after {timeout} s, see {log}")
-    if result.returncode != 0:
-        raise ScanError(f"{command[0]} failed with exit code {result.returncode}, see {log}")
+        if code != 0:
+            failures.append(f"{command[0]} failed with exit code {code}, see {log}")
+    if failures:
+        raise ScanError("; ".join(failures))
+
+
+def read_trace(path, width, cycles):
+    if not path.is_file():
+        raise ScanError(f"the bench wrote no {path}")
+    trace = []
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if len(fields) != 2 or len(fields[1]) != width:
+            raise ScanError(f"{path}: cannot read the line '{line}'")
+        trace.append(fields[1][::-1].lower())
+    if len(trace) != cycles:
+        raise ScanError(f"{path}: the bench ended after {len(trace)} of {cycles} cycles")
+    return trace
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("design", choices=sorted(TIMING))
     parser.add_argument("--build", default=ROOT / "build/flow", type=Path)
-    parser.add_argument("--netlist", type=Path, help="stitched netlist of the level")
+    parser.add_argument("--netlist", type=Path, help="routed netlist of the level")
+    parser.add_argument("--reference", type=Path, help="stitched netlist of the same run")
+    parser.add_argument("--partition", type=Path, help="partition netlist in both runs of the top")
     parser.add_argument("--chains", type=Path, help="scan_chains.txt of the level")
-    parser.add_argument("--work", type=Path, help="folder for the bench and its outputs")
+    parser.add_argument("--work", type=Path, help="folder for the benches and their outputs")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=3000, help="seconds for each tool")
     args = parser.parse_args()
 
     started = time.monotonic()
     level_dir = args.build / args.design
-    netlist = (args.netlist or level_dir / "7_stitch.v").resolve()
     chain_file = args.chains or level_dir / "scan_chains.txt"
     work = (args.work or ROOT / "build/scan_sim" / args.design).resolve()
     for tool in ("iverilog", "vvp"):
         if shutil.which(tool) is None:
             raise ScanError(f"{tool} is not installed")
 
-    netlists = [netlist]
+    # The top holds the same routed partition in both runs
+    runs = {
+        "routed": [(args.netlist or level_dir / "11_final.v").resolve()],
+        "stitched": [(args.reference or level_dir / "7_stitch.v").resolve()],
+    }
     chains = read_chains(chain_file)
     if args.design == "maia_bisr":
         quad_dir = args.build / "maia_quad"
-        netlists.append((quad_dir / "7_stitch.v").resolve())
+        partition = (args.partition or quad_dir / "11_final.v").resolve()
+        for files in runs.values():
+            files.append(partition)
         for quadrant in range(4):
             chains.update(read_chains(quad_dir / "scan_chains.txt", offset=8 * quadrant + 8))
-    for path in netlists:
-        if not path.is_file():
-            raise ScanError(f"{path} does not exist")
+    for files in runs.values():
+        for path in files:
+            if not path.is_file():
+                raise ScanError(f"{path} does not exist")
 
-    text = "\n".join(path.read_text() for path in netlists)
-    ports = module_ports(text, args.design)
+    # Netlists and their chains
+    texts, traced, errors = {}, {}, []
+    for name, files in runs.items():
+        text, renamed = simulation_netlist("\n".join(path.read_text() for path in files))
+        if renamed:
+            print(f"{name}: {renamed} instances renamed apart from their nets")
+        texts[name] = text
+    ports = module_ports(texts["routed"], args.design)
+    if module_ports(texts["stitched"], args.design) != ports:
+        raise ScanError("the routed and the stitched netlist have different ports")
     for port in ("clk", "test_mode", "scan_enable", "scan_in", "scan_out"):
         if port not in ports:
             raise ScanError(f"{args.design} has no port {port}")
     width = ports["scan_in"][1]
     if sorted(chains) != list(range(width)) or ports["scan_out"][1] != width:
         raise ScanError(f"{width} scan ports for chains {sorted(chains)}")
+    for name, text in texts.items():
+        orders, problems = trace_chains(text, args.design, width)
+        errors += [f"{name} netlist: {problem}" for problem in problems]
+        traced[name] = {}
+        for index, (flops, parity) in sorted(orders.items()):
+            if (len(flops), parity) == (chains[index]["length"], chains[index]["parity"]):
+                traced[name][index] = flops
+            else:
+                errors.append(f"{name} netlist: chain {index} traces {len(flops)} flops with parity {parity}")
+    reordered = [index for index in traced["routed"]
+                 if index in traced["stitched"] and traced["routed"][index] != traced["stitched"][index]]
+    if reordered:
+        raise ScanError(f"chains {reordered} hold other flops or another order in the stitched netlist, "
+                        f"which is then not the one that was routed")
 
     # Models
     work.mkdir(parents=True, exist_ok=True)
-    defined = set(split_modules(text))
-    types = cell_types(text)
+    defined = set(split_modules(texts["routed"])) | set(split_modules(texts["stitched"]))
+    types = cell_types(texts["routed"]) | cell_types(texts["stitched"])
     macros = sorted(t for t in types - defined if (MACRO_DIR / f"{t}.sv").is_file())
     (work / "cells.v").write_text(cell_models(types - set(macros), defined))
-    (work / "design.v").write_text("`timescale 1ns/1ps\n" +
-                                   "".join(f'`include "{path}"\n' for path in netlists))
 
     # Pattern: shift in, one capture cycle, shift in again
     longest = max(chain["length"] for chain in chains.values())
@@ -288,42 +485,49 @@ def main():
     with open(work / "stimulus.txt", "w") as handle:
         for enable, bits in stimulus:
             handle.write(enable + "".join(reversed(bits)) + "\n")
-    (work / "scan_bench.v").write_text(
-        bench(args.design, ports, TIMING[args.design], cycles, work / "stimulus.txt", work / "trace.txt"))
 
-    # Build and run
-    sources = [work / "scan_bench.v", work / "design.v", work / "cells.v"] + [MACRO_DIR / f"{m}.sv" for m in macros]
-    run(["iverilog", "-g2012", "-s", "scan_bench", "-o", str(work / "scan_bench.vvp")] + [str(s) for s in sources],
-        args.timeout, work / "compile.log")
+    # Build and run both netlists side by side
+    compiles, simulations = [], []
+    for name, text in texts.items():
+        folder = work / name
+        folder.mkdir(exist_ok=True)
+        (folder / "design.v").write_text("`timescale 1ns/1ps\n" + text)
+        (folder / "scan_bench.v").write_text(
+            bench(args.design, ports, TIMING[args.design], cycles, work / "stimulus.txt", folder / "trace.txt"))
+        (folder / "trace.txt").unlink(missing_ok=True)
+        sources = ([folder / "scan_bench.v", folder / "design.v", work / "cells.v"]
+                   + [MACRO_DIR / f"{m}.sv" for m in macros])
+        compiles.append((["iverilog", "-g2012", "-s", "scan_bench", "-o", str(folder / "scan_bench.vvp")]
+                         + [str(source) for source in sources], folder / "compile.log"))
+        simulations.append((["vvp", "-n", str(folder / "scan_bench.vvp")], folder / "sim.log"))
+    run_together(compiles, args.timeout)
     built = time.monotonic()
-    trace_file = work / "trace.txt"
-    trace_file.unlink(missing_ok=True)
-    run(["vvp", "-n", str(work / "scan_bench.vvp")], args.timeout, work / "sim.log")
+    run_together(simulations, args.timeout)
+    traces = {name: read_trace(work / name / "trace.txt", width, cycles) for name in texts}
 
-    trace = []
-    if not trace_file.is_file():
-        raise ScanError(f"the bench wrote no {trace_file}")
-    for line in trace_file.read_text().splitlines():
-        fields = line.split()
-        if len(fields) != 2 or len(fields[1]) != width:
-            raise ScanError(f"{trace_file}: cannot read the line '{line}'")
-        trace.append(fields[1][::-1].lower())
-    if len(trace) != cycles:
-        raise ScanError(f"the bench ended after {len(trace)} of {cycles} cycles")
-
-    errors = check(chains, [bits for _, bits in stimulus], trace, capture)
+    # Shift in each netlist, then the capture of one against the other
+    pattern = [bits for _, bits in stimulus]
+    reference_chains = {index: dict(chain) for index, chain in chains.items()}
+    errors += [f"routed netlist: {error}" for error in check(chains, pattern, traces["routed"], capture)]
+    errors += [f"stitched netlist: {error}" for error in check(reference_chains, pattern, traces["stitched"], capture)]
+    names = {**traced["stitched"], **traced["routed"]}
+    errors += compare(chains, names, traces["routed"], traces["stitched"], capture)
     finished = time.monotonic()
+
     print(f"{args.design}: {len(chains)} chains, {cycles} shift cycles, capture at cycle {capture}")
-    print(f"{'chain':>5} {'length':>6} {'parity':>6} {'changed':>8} {'unknown':>8}")
+    print(f"routed {', '.join(str(path) for path in runs['routed'])}")
+    print(f"stitched {', '.join(str(path) for path in runs['stitched'])}")
+    print(f"{'chain':>5} {'length':>6} {'parity':>6} {'changed':>8} {'unknown':>8} {'differ':>7}")
     for index, chain in sorted(chains.items()):
         print(f"{index:>5} {chain['length']:>6} {chain['parity']:>6} "
-              f"{chain.get('changed', '-'):>8} {chain.get('unknown', '-'):>8}")
+              f"{chain.get('changed', '-'):>8} {chain.get('unknown', '-'):>8} {chain.get('differ', '-'):>7}")
     print(f"build {built - started:.0f} s, simulation {finished - built:.0f} s")
     if errors:
         for error in errors:
             print(f"FAIL {error}")
         return 1
-    print("PASS every chain shifts its length with its parity, before and after capture")
+    print("PASS every chain shifts its length with its parity, before and after capture, "
+          "and the routed netlist captures what the stitched one does")
     return 0
 
 

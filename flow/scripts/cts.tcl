@@ -15,6 +15,8 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 # ports on the north edge) keeps its straight connection, because the
 # partition buffers the pin inside. A port buffer there could only be placed
 # beyond the partition and would cross it, where no track is free below M7.
+# The net is kept from repair for the same reason: hold repair put delay
+# cells on two of them for 2 ps of margin, in the channels between partitions.
 if {[info exists ::env(QUAD_VIEWS)]} {
   set reach [dbu 2.0]
   set unbuffered 0
@@ -37,7 +39,7 @@ if {[info exists ::env(QUAD_VIEWS)]} {
         lappend inner $iterm
       }
     }
-    if {[llength $inner] != 1 || ![[[lindex $inner 0] getInst] getMaster] isBlock]} {
+    if {[llength $inner] != 1 || ![[[[lindex $inner 0] getInst] getMaster] isBlock]} {
       continue
     }
     set port_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
@@ -50,6 +52,7 @@ if {[info exists ::env(QUAD_VIEWS)]} {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $inner_net
     [lindex $inner 0] connect $port_net
+    $port_net setDoNotTouch 1
     incr unbuffered
   }
   puts "cts: $unbuffered ports left on their partition pins"

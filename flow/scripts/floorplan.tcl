@@ -217,10 +217,35 @@ if {$design eq "maia_quad"} {
 
   # South pins: register port at the west, fuse link in the middle
   set middle [expr {$width / 2}]
-  set_io_pin_constraint -pin_names [port_names reg_*] -region bottom:0-[expr {$end + 60}]
-  set_io_pin_constraint -pin_names [port_names fuse_*] -region bottom:[expr {$middle - 25}]-[expr {$middle + 25}]
+  set_io_pin_constraint -pin_names [port_names reg_*] -region bottom:0-[expr {$end - 2}]
+  set_io_pin_constraint -pin_names [port_names fuse_*] -region bottom:[expr {$middle - 25}]-[expr {$middle + 5}]
   set_io_pin_constraint -pin_names {clk rst_n test_mode scan_enable} -region bottom:[expr {$middle - 60}]-[expr {$middle - 25}]
-  set_io_pin_constraint -pin_names [concat [port_names scan_in*] [port_names scan_out*]] -region bottom:[expr {$middle + 25}]-$width
+
+  # Scan ports under the partition whose chains they carry, between the ends
+  # of its own scan pins. Placed all together right of the middle, the
+  # partitions' chains crossed up to 280 um of the strip and reached quadrant
+  # 0 with 474 ps of slew. Chains 0 to 7 are the top's and go between
+  # quadrants 2 and 3, 8 to 15 are quadrant 0's, and so on.
+  set scan_left $quad_width
+  set scan_right 0
+  foreach name [array names pin_x scan_*] {
+    set scan_left [expr {min($scan_left, $pin_x($name))}]
+    set scan_right [expr {max($scan_right, $pin_x($name))}]
+  }
+  for {set quadrant 0} {$quadrant < 4} {incr quadrant} {
+    set names {}
+    for {set chain [expr {8 + 8 * $quadrant}]} {$chain < 16 + 8 * $quadrant} {incr chain} {
+      lappend names scan_in\[$chain\] scan_out\[$chain\]
+    }
+    set_io_pin_constraint -pin_names $names \
+      -region bottom:[expr {$quad_x($quadrant) + $scan_left}]-[expr {$quad_x($quadrant) + $scan_right}]
+  }
+  set names {}
+  for {set chain 0} {$chain < 8} {incr chain} {
+    lappend names scan_in\[$chain\] scan_out\[$chain\]
+  }
+  set_io_pin_constraint -pin_names $names \
+    -region bottom:[expr {$quad_x(2) + $scan_right + 5}]-[expr {$quad_x(3) + $scan_left - 5}]
 }
 
 place_pins -hor_layers M4 -ver_layers M5 -exclude top:* -exclude left:* -exclude right:*

@@ -1,4 +1,4 @@
-"""scan_sim.py must pass a good chain set and fail one with a broken connection."""
+"""scan_sim.py must pass a good chain set, and fail a broken chain or a capture that differs from the stitched netlist."""
 
 import re
 import subprocess
@@ -73,28 +73,43 @@ def chain_file():
     return "\n".join(lines) + "\n"
 
 
-def run_scan_sim(tmp_path, netlist):
-    netlist_file = tmp_path / "7_stitch.v"
+def routed_netlist():
+    """The small netlist as routing leaves it: a hold buffer in a chain and a resized cell."""
+    netlist = small_netlist().replace(f".SI({flop(6, 0)}_qn)", ".SI(hold_net)")
+    netlist = netlist.replace(" wire tie_low;", " wire tie_low;\n wire hold_net;")
+    netlist = netlist.replace(" TAPCELL_ASAP7_75t_L PHY_TAP_0 ();",
+                              " TAPCELL_ASAP7_75t_L PHY_TAP_0 ();\n"
+                              f" HB4xp67_ASAP7_75t_R hold1 (.A({flop(6, 0)}_qn), .Y(hold_net));")
+    return netlist.replace(f"INVx1_ASAP7_75t_SL {flop(4, 1)}_feed", f"INVx2_ASAP7_75t_R {flop(4, 1)}_feed")
+
+
+def run_scan_sim(tmp_path, netlist, reference=None):
+    netlist_file = tmp_path / "11_final.v"
     netlist_file.write_text(netlist)
+    reference_file = tmp_path / "7_stitch.v"
+    reference_file.write_text(reference or small_netlist())
     chains = tmp_path / "scan_chains.txt"
     chains.write_text(chain_file())
     return subprocess.run(
         [sys.executable, str(SCAN_SIM), "maia_quad", "--netlist", str(netlist_file),
-         "--chains", str(chains), "--work", str(tmp_path / "sim"), "--timeout", "300"],
+         "--reference", str(reference_file), "--chains", str(chains), "--work", str(tmp_path / "sim"),
+         "--timeout", "300"],
         capture_output=True, text=True, timeout=900)
 
 
-def changed_column(output):
-    rows = re.findall(r"^\s*(\d+)\s+(\d+)\s+([01])\s+(\d+)\s+(\d+)\s*$", output, re.M)
-    return {int(row[0]): int(row[3]) for row in rows}
+def table(output):
+    rows = re.findall(r"^\s*(\d+)\s+(\d+)\s+([01])\s+(\d+)\s+(\d+)\s+(\d+)\s*$", output, re.M)
+    return {int(row[0]): (int(row[3]), int(row[5])) for row in rows}
 
 
 def test_good_chains_pass(tmp_path):
-    result = run_scan_sim(tmp_path, small_netlist())
+    netlist = routed_netlist()
+    assert "hold1" in netlist and "INVx2_ASAP7_75t_R" in netlist
+    result = run_scan_sim(tmp_path, netlist)
     assert result.returncode == 0, result.stdout + result.stderr
     assert "PASS" in result.stdout
-    expected = {chain: 0 if chain == GATED else (length + 1) // 2 for chain, length in enumerate(LENGTHS)}
-    assert changed_column(result.stdout) == expected, result.stdout
+    expected = {chain: (0 if chain == GATED else (length + 1) // 2, 0) for chain, length in enumerate(LENGTHS)}
+    assert table(result.stdout) == expected, result.stdout
 
 
 def test_skipped_flop_fails(tmp_path):
@@ -104,9 +119,10 @@ def test_skipped_flop_fails(tmp_path):
     assert netlist != small_netlist()
     result = run_scan_sim(tmp_path, netlist)
     assert result.returncode == 1, result.stdout + result.stderr
-    assert "FAIL chain 2 (4 flops, parity 0)" in result.stdout
+    assert "FAIL routed netlist: chain 2 (4 flops, parity 0)" in result.stdout
     assert "the outputs fit 3 flops with parity 1" in result.stdout
-    assert "FAIL chain 3" not in result.stdout
+    assert "FAIL routed netlist: chain 2 traces 3 flops with parity 1" in result.stdout
+    assert "chain 3 " not in result.stdout
 
 
 def test_open_scan_input_fails(tmp_path):
@@ -114,4 +130,28 @@ def test_open_scan_input_fails(tmp_path):
     assert netlist != small_netlist()
     result = run_scan_sim(tmp_path, netlist)
     assert result.returncode == 1, result.stdout + result.stderr
-    assert "FAIL chain 5" in result.stdout
+    assert "FAIL routed netlist: chain 5 (4 flops, parity 0)" in result.stdout
+    assert "FAIL routed netlist: chain 5 cannot be traced: net (open) of maia_quad has no driver" in result.stdout
+
+
+def test_rewired_capture_fails(tmp_path):
+    # An odd flop of chain 3 takes D from its own QN, so it toggles at capture
+    # in the routed netlist and holds in the stitched one
+    name = flop(3, 1)
+    netlist = routed_netlist().replace(f".D({name}_d)", f".D({name}_qn)")
+    assert netlist != routed_netlist()
+    result = run_scan_sim(tmp_path, netlist)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert f"FAIL chain 3 flop 2 of {LENGTHS[3]} ({name}) unloads" in result.stdout
+    assert "FAIL routed netlist" not in result.stdout
+    assert table(result.stdout)[3][1] == 1, result.stdout
+
+
+def test_other_stitch_is_refused(tmp_path):
+    # A reference whose chain 0 takes its flops in another order
+    reference = small_netlist().replace(f".SI({flop(0, 0)}_qn)", ".SI(scan_in[0])", 1)
+    reference = reference.replace(".SI(scan_in[0]));", f".SI({flop(0, 1)}_qn));", 1)
+    reference = reference.replace(f"assign scan_out[0] = {flop(0, 1)}_qn;", f"assign scan_out[0] = {flop(0, 0)}_qn;")
+    result = run_scan_sim(tmp_path, routed_netlist(), reference)
+    assert result.returncode == 2, result.stdout + result.stderr
+    assert "FAIL chains [0] hold other flops or another order in the stitched netlist" in result.stdout
