@@ -12,7 +12,7 @@ export PIN_ORDER     := $(CURDIR)/flow/pins/north_order.txt
 
 STAGES = synth floorplan pdn scan place
 
-.PHONY: help test test-function test-flow count-slice place signoff reset-check flat-timing cell-mix scan-sim-quad scan-sim-bisr $(foreach s,$(STAGES) global-place detail-place abstract image gate stitch,$(s)-quad $(s)-bisr) check-floorplan
+.PHONY: help test test-function test-flow count-slice place signoff reset-check flat-timing cell-mix ir-drop bumps scan-sim-quad scan-sim-bisr $(foreach s,$(STAGES) global-place detail-place abstract image gate stitch,$(s)-quad $(s)-bisr) check-floorplan
 
 help:
 	@echo "make place                  both levels through detailed placement"
@@ -84,6 +84,16 @@ reset-check: route-quad route-bisr
 flat-timing:
 	timeout 3600 $(PYTHON) scripts/flat_timing.py
 
+# Static IR of both levels together at 1.25 times the power of each
+# workload, with IR maps
+ir-drop: route-quad route-bisr
+	timeout 2400 $(PYTHON) scripts/ir_drop.py --workload func --top-spef $(BUILD)/maia_bisr/11_final_slow.spef --quad-spef $(BUILD)/maia_quad/11_final_slow.spef
+	timeout 2400 $(PYTHON) scripts/ir_drop.py --workload shift --top-spef $(BUILD)/maia_bisr/11_final_slow.spef --quad-spef $(BUILD)/maia_quad/11_final_slow.spef
+
+# Bump points of the top for sign-off's IR, from the grid (generated file)
+bumps: pdn-bisr
+	$(PYTHON) scripts/gen_bumps.py --odb $(BUILD)/maia_bisr/3_pdn.odb
+
 # SLVT share and hold-buffer area of each level
 cell-mix: route-quad route-bisr
 	timeout 600 $(PYTHON) scripts/cell_mix.py maia_quad maia_bisr
@@ -91,7 +101,7 @@ cell-mix: route-quad route-bisr
 # Sign-off: both levels rebuilt to GDS, the sign-off command on each, and
 # then the checks of our own. Every step runs, and any failure fails the
 # target at the end.
-OWN_CHECKS = scan-sim-quad scan-sim-bisr reset-check flat-timing cell-mix
+OWN_CHECKS = scan-sim-quad scan-sim-bisr reset-check flat-timing cell-mix ir-drop
 signoff:
 	$(MAKE) --no-print-directory route-quad route-bisr
 	status=0; \
@@ -117,7 +127,7 @@ $(foreach s,floorplan pdn scan place global-place detail-place image,$(s)-bisr):
 
 # Clock tree to GDS. From the clock tree on, the top reads the routed
 # partition's views, whose port latency its tree is delayed to.
-ROUTE_STAGES = cts global-route detail-route final route
+ROUTE_STAGES = cts global-route detail-route eco final route
 views_for = $(if $(filter maia_bisr,$(level)),QUAD_ABSTRACT=$(CURDIR)/$(BUILD)/maia_quad/final QUAD_VIEWS=$(CURDIR)/$(BUILD)/maia_quad/final)
 .PHONY: $(foreach s,$(ROUTE_STAGES),$(s)-quad $(s)-bisr)
 $(foreach s,$(ROUTE_STAGES),$(s)-quad $(s)-bisr):
@@ -222,7 +232,11 @@ $(RUN)/9_global_route.odb: $(RUN)/8_cts.odb $(call sum,$(FLOW_SCRIPTS)/global_ro
 $(RUN)/10_detail_route.odb: $(RUN)/9_global_route.odb $(call sum,$(FLOW_SCRIPTS)/detail_route.tcl)
 	$(OPENROAD) $(FLOW_SCRIPTS)/detail_route.tcl 2>&1 | tee detail_route.log; test $${PIPESTATUS[0]} -eq 0
 
-$(RUN)/11_final.odb: $(RUN)/10_detail_route.odb $(call sum,$(FLOW_SCRIPTS)/final.tcl)
+# Hold ECO on the routed database, for what extraction shows under margin
+$(RUN)/10_eco.odb: $(RUN)/10_detail_route.odb $(call sum,$(FLOW_SCRIPTS)/eco.tcl)
+	$(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl 2>&1 | tee eco.log; test $${PIPESTATUS[0]} -eq 0
+
+$(RUN)/11_final.odb: $(RUN)/10_eco.odb $(call sum,$(FLOW_SCRIPTS)/final.tcl) $(if $(QUAD_VIEWS),$(QUAD_VIEWS)/../11_final.gds)
 	$(OPENROAD) $(FLOW_SCRIPTS)/final.tcl 2>&1 | tee final.log; test $${PIPESTATUS[0]} -eq 0
 
 # Views of the routed block, one corner a session. The slow session writes
@@ -238,10 +252,11 @@ $(RUN)/11_final.png: $(RUN)/11_final.odb $(call sum,$(FLOW_SCRIPTS)/final_image.
 		|| { cat final_image.log; exit 1; }
 	@ls -l $@
 
-.PHONY: cts global-route detail-route final route
+.PHONY: cts global-route detail-route eco final route
 cts:          $(RUN)/8_cts.odb
 global-route: $(RUN)/9_global_route.odb
 detail-route: $(RUN)/10_detail_route.odb
+eco:          $(RUN)/10_eco.odb
 final:        $(RUN)/11_final.odb $(VIEWS)
 route:        $(RUN)/11_final.odb $(VIEWS) $(RUN)/11_final.png
 

@@ -1,4 +1,4 @@
-include = "signoff/maia_bisr.limits.toml"
+include = ["signoff/maia_bisr.limits.toml", "signoff/maia_bisr.power.toml"]
 design = "designs/maia_bisr.json"
 
 # Views of the routed partition; before it is routed (CI), those of the

@@ -43,9 +43,8 @@ if {[info exists ::env(QUAD_VIEWS)]} {
       continue
     }
     set port_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
     set pin_box [[lindex $inner 0] getBBox]
-    if {abs([$pin_box xMin] - $port_x) > $reach && abs([$pin_box xMax] - $port_x) > $reach} {
+    if {abs([$pin_box xMin] - [$port_box xMin]) > $reach || abs([$pin_box yMin] - [$port_box yMin]) > $reach} {
       continue
     }
     [lindex $inner 0] disconnect

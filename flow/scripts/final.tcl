@@ -1,7 +1,7 @@
 source $::env(FLOW_SCRIPTS)/setup.tcl
 
 read_libs SS
-read_db 10_detail_route.odb
+read_db 10_eco.odb
 file mkdir reports
 
 # Every row filled, taps kept. The placer wants fillers of each Vt to match

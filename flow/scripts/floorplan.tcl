@@ -164,7 +164,10 @@ if {$design eq "maia_quad"} {
   puts [format "floorplan: core %.3f x %.3f um, partition %.3f x %.3f um, ends %.2f um" \
     $width $height $quad_width $quad_height $end]
 
-  initialize_floorplan -site asap7sc7p5t -die_area "0 0 $width $height" -core_area "0 0 $width $height"
+  # The rows start two rows above the south edge: the VSS rail of a row on
+  # the die edge gets no via stack, and 30 cells on it were left unconnected.
+  initialize_floorplan -site asap7sc7p5t -die_area "0 0 $width $height" \
+    -core_area "0 [expr {2 * $row_height}] $width $height"
   source $platform_dir/openRoad/make_tracks.tcl
 
   # Quadrant 0 at the west, flush with the north edge

@@ -4,9 +4,11 @@
 # partition's port registers see their clock a whole partition tree later
 # (the mean arrival that the partition's final stage wrote for each corner).
 # The tree builder already delays the top's tree by the insertion delay in
-# the partition's Liberty view. What is left between the two sides of the
-# boundary is made up here with a chain of buffers between the top's clock
-# mux and the root of its tree.
+# the partition's Liberty view (its longest path, 385 ps at SS, where the
+# port registers see 297 ps). What is left between the two sides of the
+# boundary is made up here with a chain of buffers after the top's clock mux
+# where the top is early, and after each partition's mux where the top is
+# late.
 #
 # The register port's inputs are timed on reg_clk into core registers, and
 # keep their hold check. With the core tree delayed by a partition's
@@ -22,13 +24,17 @@ if {![string is double -strict $partition_latency]} {
   error "clock balance: no latency in $latency_file"
 }
 
-# Clock arrival at the partitions' pins, from the paths that they capture
+# Clock arrival at a partition's pin, from the paths that it captures
+proc pin_arrival {name} {
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set path_end [lindex [find_timing_paths -to $inputs -path_delay max -group_path_count 1 -scenes slow] 0]
+  return [expr {1e12 * [[$path_end target_clk_path] arrival]}]
+}
+
 proc partition_arrival {} {
   set total 0.0
   foreach name {u_quad0 u_quad1 u_quad2 u_quad3} {
-    set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
-    set path_end [lindex [find_timing_paths -to $inputs -path_delay max -group_path_count 1 -scenes slow] 0]
-    set total [expr {$total + 1e12 * [[$path_end target_clk_path] arrival]}]
+    set total [expr {$total + [pin_arrival $name]}]
   }
   return [expr {$total / 4}]
 }
@@ -46,6 +52,10 @@ proc core_arrival {} {
 
 proc partition_short {} {
   return [expr {[partition_arrival] + $::partition_latency - [core_arrival]}]
+}
+
+proc quadrant_short {name} {
+  return [expr {[core_arrival] - [pin_arrival $name] - $::partition_latency}]
 }
 
 proc register_port_short {} {
@@ -121,4 +131,7 @@ proc balance {name mux short_command} {
 }
 
 balance core *u_top_mux.u_mux partition_short
+foreach quadrant {0 1 2 3} {
+  balance quadrant$quadrant *u_quad${quadrant}_mux.u_mux [list quadrant_short u_quad$quadrant]
+}
 balance register_port *u_reg_mux.u_mux register_port_short

@@ -25,9 +25,10 @@ if {$design eq "maia_quad"} {
 
 } else {
 
-  # Bumps of each rail on a 50 um grid, VSS offset by half a pitch in x and y.
-  # VDD bumps sit at (25, 25) + 50 um steps, so the M8 and M9 straps are
-  # centred there and VSS straps 25 um further on.
+  # Bumps of each rail on a 50 um grid, the rails half a pitch apart in x and
+  # y. The M8 and M9 straps run under the bump rows, VSS first (about 24 um
+  # from the core's corner) and VDD 25 um further on. scripts/gen_bumps.py
+  # reads the bump points back from the straps for the IR analysis.
   set bump_pitch $::env(BUMP_PITCH)
   set bump_strap 1.6
   set bump_offset [expr {$bump_pitch / 2 - $bump_strap / 2}]
