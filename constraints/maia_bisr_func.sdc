@@ -39,8 +39,10 @@ set_output_delay {*}$outside -min 0 $fuse_outputs
 # Scan ports
 # The chains do not shift in func, but the last flip-flop of a chain drives
 # scan_out in every mode. Half a period outside leaves the chain's last hop
-# a real budget instead of none.
-set_input_delay {*}$outside -max 500 [get_ports scan_in[*]]
+# a real budget instead of none. Inputs get 400 ps: most of them go on to a
+# partition, which allows 600 ps after its own port registers' clock, and
+# those registers see it about 90 ps before the top's.
+set_input_delay {*}$outside -max 400 [get_ports scan_in[*]]
 set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
 set_output_delay {*}$outside -max 500 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]

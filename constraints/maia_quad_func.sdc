@@ -35,8 +35,8 @@ set_output_delay {*}$outside -min 0 $link_outputs
 
 # Scan ports
 # The chains do not shift in func, but the last flip-flop of a chain drives
-# scan_out in every mode. The top gives its scan ports 500 ps outside; we take
-# 100 ps more for the wire from the partition's edge to the top's pins.
+# scan_out in every mode. The top gives its scan inputs 400 ps outside and its
+# outputs 500 ps; we allow for the wire and the clock offset between the levels.
 set_input_delay {*}$outside -max 600 [get_ports scan_in[*]]
 set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
 set_output_delay {*}$outside -max 600 [get_ports scan_out[*]]

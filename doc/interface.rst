@@ -166,8 +166,8 @@ given 1 ns outside, against the phase of the registers behind it.
      - 40
      - south
      - test modes only
-     - chain outputs, numbered as ``scan_in``; tied low until the chains are
-       stitched
+     - chain outputs, numbered as ``scan_in``; tied low in the RTL, and in
+       the stitched netlists the last flip-flop of each chain in every mode
 
 Partition ports
 ---------------

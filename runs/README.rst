@@ -67,3 +67,23 @@ ideal clocks and placement parasitics.
      - 0
      - 11,553 (cells 4,417)
      - ``afb0146``
+   * - R06
+     - ``maia_quad``
+     - global route (moves of port registers, rejected)
+     - +18.8
+     - 0
+     - -43.0 (FF, global route)
+     - 0
+     - not run
+     - not recorded
+     - ``23084af``
+   * - R07
+     - ``maia_quad``
+     - detailed route, hold ECO, GDS, views
+     - +66.2 (SS, extracted)
+     - 0
+     - +1.4 (FF, extracted)
+     - 0
+     - 0
+     - 11,565 (cells 4,429)
+     - ``ee78b43``

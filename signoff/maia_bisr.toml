@@ -25,11 +25,17 @@ name = "shift"
 sdc = ["constraints/maia_bisr_shift.sdc"]
 
 # The chains do not shift in func, but their last flip-flops drive scan_out
-# in every mode: half a period outside at the top.
+# in every mode: half a period outside at the top for outputs, 400 ps for
+# inputs, which mostly go on to a partition whose port registers are clocked
+# about 90 ps before the top's.
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
 output_ns = [0.0, 0.5]
 
 [[macro]]

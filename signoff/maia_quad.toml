@@ -66,6 +66,14 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
 
+# The partition has a test_mode pin so that all four see the same test
+# controls as the top, but nothing inside reads it: its clock gates take their
+# test enable from scan_enable.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "kept for a uniform test interface with the top; the clock gates use scan_enable"
+
 [[inserted]]
 hold = { test_mode = 0, scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1082,8 +1082,6 @@ module maia_bisr_tb;
     for (int q = 0; q < QUADS; q++)
       quadrant_step(q);
     overlap_step();
-    if (reset_acted && scan_out !== '0)
-      fail($sformatf("scan_out is %h, expected 0", scan_out));
     if (int'(cycle) - last_progress > STALL_LIMIT)
       fail($sformatf("no vector taken and no record word for %0d cycles", STALL_LIMIT));
   end

@@ -4,11 +4,15 @@
 # partition's port registers see their clock a whole partition tree later
 # (the mean arrival that the partition's final stage wrote for each corner).
 # The tree builder already delays the top's tree by the insertion delay in
-# the partition's Liberty view (its longest path, 385 ps at SS, where the
-# port registers see 297 ps). What is left between the two sides of the
+# the partition's Liberty view. What is left between the two sides of the
 # boundary is made up here with a chain of buffers after the top's clock mux
-# where the top is early, and after each partition's mux where the top is
-# late.
+# where the top is early.
+#
+# Where the top is late (92 ps at SS, since the view's longest insertion path
+# is 385 ps and the port registers see 297 ps), the partitions are left as
+# they are. Their fail-vector inputs come straight from the ports, and with
+# the partitions delayed to match at SS these missed hold by 62 ps at FF,
+# where the top's tree is relatively faster.
 #
 # The register port's inputs are timed on reg_clk into core registers, and
 # keep their hold check. With the core tree delayed by a partition's
@@ -52,10 +56,6 @@ proc core_arrival {} {
 
 proc partition_short {} {
   return [expr {[partition_arrival] + $::partition_latency - [core_arrival]}]
-}
-
-proc quadrant_short {name} {
-  return [expr {[core_arrival] - [pin_arrival $name] - $::partition_latency}]
 }
 
 proc register_port_short {} {
@@ -131,7 +131,4 @@ proc balance {name mux short_command} {
 }
 
 balance core *u_top_mux.u_mux partition_short
-foreach quadrant {0 1 2 3} {
-  balance quadrant$quadrant *u_quad${quadrant}_mux.u_mux [list quadrant_short u_quad$quadrant]
-}
 balance register_port *u_reg_mux.u_mux register_port_short
