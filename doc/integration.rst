@@ -8,7 +8,7 @@ interface description, and operation in the specification.
 Placement and pins
 ------------------
 
-The block is a hard macro of about 548 x 228 um, routed on M2 to M7, with power
+The block is a hard macro of 565.9 x 233.3 um, routed on M2 to M7, with power
 on M7 to M9. Its VDD and VSS straps on M9 are fed from bumps on a 50 um grid
 over the block, the two rails offset by 25 um in x and y. Nothing of the chip may
 route over the block below M8.
@@ -17,7 +17,8 @@ All four fail-vector ports are on the north edge, in the order of
 ``flow/pins/north_order.txt``, quadrant 0 at the west. That order matches the
 test controller's frozen pin order and must not be changed by either side. The
 fuse link, the register port, the clock, the resets and the test ports are on
-the south edge.
+the south edge. The scan ports of each quadrant's chains sit under that
+quadrant, and those of the top's own chains between quadrants 2 and 3.
 
 Clocks and resets
 -----------------
@@ -52,3 +53,20 @@ at 2.5 ns intervals with ``clk`` at 400 MHz. The scan chains of the top and of
 quadrant 0 shift on ``shift_ph0``, and those of quadrant ``q`` on
 ``shift_ph<q>``, so the tester must present each chain's bit before its own
 phase edge. ``scan_enable`` must change within 1 ns after a ``shift_ph0`` edge.
+
+Views
+-----
+
+``make signoff`` (or ``make route-quad route-bisr``) writes the hand-off views
+under ``build/flow/``: for each level ``11_final.gds``, ``11_final.v``,
+``11_final.def`` and the SPEF of each corner, and for ``maia_quad`` its LEF
+abstract and Liberty views at SS, TT and FF in ``final/``. The SDCs are the
+files in ``constraints/``. Each partition's views were written one corner a
+session, from the func SDC with no driving cell on the clock port.
+
+Inside the block, the port registers of a partition see the clock 297 ps
+(SS), 229 ps (TT) and 190 ps (FF) after the partition's clock pin on average.
+The top's tree is delayed by the partition's insertion delay, so the paths
+between the two levels are timed inside the block, and the chip sees only the
+block's own port budgets.
+

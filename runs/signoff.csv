@@ -1,0 +1,19 @@
+name,figure,value
+maia_quad,bench_overlap_cycles,1459
+maia_quad,bench_overlap_end_ns,3616
+maia_quad,bench_overlap_start_ns,2158
+maia_quad,bench_search_cycles_per_line,256
+maia_quad,bench_sector_interval_cycles,20.331
+maia_quad,bench_vector_interval_cycles,2
+maia_quad,cell_area_um2,4428.73
+maia_quad,core_area_um2,20879.3
+maia_quad,die_area_um2,21199
+maia_quad,excepted_endpoints,0
+maia_quad,exceptions,5
+maia_quad,hold_slack_ns,0.00144
+maia_quad,period_ns,1
+maia_quad,power_mw,20.7064
+maia_quad,setup_slack_ns,0.063524
+maia_quad,synth_cells,30087
+maia_quad,timed_endpoints,35626
+maia_quad,wire_length_um,246711
