@@ -58,6 +58,13 @@ lef = "$quad_views/maia_quad.lef"
 gds = "build/flow/maia_quad/11_final.gds"
 lib = { slow = "$quad_views/maia_quad_slow.lib", typical = "$quad_views/maia_quad_typical.lib", fast = "$quad_views/maia_quad_fast.lib" }
 
+# Fields are narrower than the 32-bit write bus. Bits outside every writable
+# field read 0 and are ignored on write, as the interface description says.
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "write-data bits outside every writable register field are ignored on write"
+
 [[inserted]]
 hold = { test_mode = 0, scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
