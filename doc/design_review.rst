@@ -33,7 +33,8 @@ has not passed.
        its five macros, one row a cycle, before ``fv_ready`` rises.
      - bench run ``reset_core`` (reset in mid-sector, then the whole case
        against the model); gatesim from all ones
-     - bench passes (R03); gatesim open
+     - bench passes (R03); gatesim from all ones and three random starts
+       passes on the routed partition (R09)
    * - 2
      - The kit's fakeram model ORs each write into the row, so three fails give a
        count of 7 and the row clear leaves it. ``fakeram7_128x64`` has only an
@@ -123,7 +124,9 @@ has not passed.
        from the pin to the scan flip-flops and clock gates without a register.
      - capture timing at SS and FF on every scan-enable and clock-gate enable
        pin; scan shift simulation from shift into one capture
-     - open
+     - partition: sign-off slack passes in capture at SS and FF, and the
+       routed netlist shifts and captures as the stitched one does (R09); top
+       in R09
    * - 11
      - In the test modes the functional ports were timed on ``clk`` and
        ``reg_clk``, while their registers run on the phases, which made the
@@ -133,7 +136,8 @@ has not passed.
        register ports on ``shift_ph0``, each with that phase's mean arrival.
      - sign-off timing and crossings in ``capture`` and ``shift`` at SS and FF;
        ``signoff run --early`` in CI for the constraints
-     - early run passes (CI); full timing open
+     - partition: sign-off slack and crossings pass in every mode (R09); top
+       in R09
    * - 12
      - Partitions of about 4:5 were planned to keep the block 2.4:1, but 2:3
        partitions fit when the row of partitions is narrower than the block.
@@ -149,8 +153,8 @@ has not passed.
      - Hold repair may use the HB delay cells, and the macros are clocked no
        later than the registers that drive them.
      - hold-buffer area script on the routed partition and top
-     - partition 1.78% from the flow's report (R05); the script and the top
-       are open
+     - pass, partition 1.74% and top 5.70% of cell area (``cell_mix.py``,
+       R09)
    * - 14
      - One sweep a line is 256 reads plus latency and a dependent decision, so
        at least 258 cycles a line.

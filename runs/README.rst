@@ -87,3 +87,23 @@ ideal clocks and placement parasitics.
      - 0
      - 11,565 (cells 4,429)
      - ``ee78b43``
+   * - R08
+     - ``maia_bisr``
+     - detailed route, hold ECO, GDS, views
+     - +20.7 (SS, extracted)
+     - 0
+     - -3.2 (FF, extracted)
+     - 0
+     - 0
+     - 91,046 with the partitions (cells 2,760)
+     - ``b9bea17``
+   * - R09
+     - both
+     - whole sign-off and own checks
+     - +63.5 partition, setup met at the top (sign-off)
+     - 0
+     - +1.4 partition; -30.7 (FF) and -383 (capture, shift) at the top
+     - 0
+     - partition pass
+     - 
+     - ``3ac1fc5``, ``b9bea17``

@@ -58,6 +58,48 @@ lef = "$quad_views/maia_quad.lef"
 gds = "build/flow/maia_quad/11_final.gds"
 lib = { slow = "$quad_views/maia_quad_slow.lib", typical = "$quad_views/maia_quad_typical.lib", fast = "$quad_views/maia_quad_fast.lib" }
 
+# Crossings of the register port and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req"]
+to = ["u_reg_port.u_request_sync.stage1_q"]
+reason = "the port's request, two flip-flops into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.ack_idle_q", "u_reg_port.port_armed_q"]
+reason = "the acknowledge into reg_clk and the armed flag into clk, two flip-flops each"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_clock_control.u_reg_reset_sync.stage1_q"]
+reason = "reg_rst_n is the data of its reg_clk synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clock_control.u_core_reset_sync.stage1_q"]
+reason = "rst_n is the data of its clk synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_wdata", "reg_write", "reg_addr"]
+to = ["u_reg_port.access_write_data", "u_reg_port.access_write", "u_reg_port.access_address"]
+reason = "held by the master from before reg_req rises until the acknowledge; the core loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.access_read_data"]
+to = ["u_reg_port.reg_rdata"]
+reason = "loaded on the core edge that drops ack_idle_q and held until the next request; reg_clk takes it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["u_reg_port.reg_ack"]
+to = ["scan_out"]
+reason = "reg_ack ends a scan chain; scan_out carries chain data only in the test modes, where reg_clk's mux passes shift_ph0"
+
 # Fields are narrower than the 32-bit write bus. Bits outside every writable
 # field read 0 and are ignored on write, as the interface description says.
 [[allow]]
