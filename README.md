@@ -30,12 +30,12 @@ instead of a gate-level run, are estimates.
 | setup and hold, every mode, SS and FF, `maia_bisr` | met | setup met in every mode; hold misses: -30.7 ps at FF in func (35 endpoints from a partition), -383 ps in capture and shift (`reg_clk` chain); pending | R09, R08 | `b9bea17` |
 | flat timing across both levels | met | setup met; hold -42.7 ps (func, FF) and -41.2 ps (capture) across the boundary; pending | R09 | `b9bea17` |
 | port skew, `maia_quad` | within 50 ps of the mean | 93.3 ps (SS), pending | R09 | `3ac1fc5` |
-| port skew, `maia_bisr` | within 50 ps of the mean | see R09 | R09 | `b9bea17` |
+| port skew, `maia_bisr` | within 50 ps of the mean | pass (sign-off `clocks`, 36 of 36) | R09 | `b9bea17` |
 | SLVT share of cells | at most 32% per level | partition 13.05%, top 11.56% | R09 (`cell_mix.py`) | `b9bea17` |
 | hold buffers | under 8% of cell area | partition 1.74%, top 5.70% | R09 (`cell_mix.py`) | `b9bea17` |
 | static IR at 1.25x peak functional power | 3% per rail, both levels together | VDD 3.27%, VSS 3.93% (estimate); pending | R09 (`ir_drop.py`) | `b9bea17` |
-| static IR at 1.25x shift power | 3% per rail, both levels together | see R09 | R09 (`ir_drop.py`) | `b9bea17` |
-| static IR at the workload's power (sign-off) | 0.5% partition, 1.9% top | partition pass; top see R09 | R09 | `b9bea17` |
+| static IR at 1.25x shift power | 3% per rail, both levels together | pass: VDD and VSS 1.44% (9.1 mV) | R09 (`ir_drop.py`) | `b9bea17` |
+| static IR at the workload's power (sign-off) | 0.5% partition, 1.9% top | partition pass; top VSS pass, VDD 2.67% (18.7 mV at the record buffer); pending | R09 | `b9bea17` |
 | DRC and LVS | clean | partition pass; top LVS pass, DRC see R09 | R09 | `b9bea17` |
 | scan chains shift and capture | every chain | partition pass (routed, 1,283 cycles); top pass (routed, 40 chains, 2,217 cycles) | R09 (`scan_sim.py`) | `b9bea17` |
 | no control output unknown after reset | every control output | pass at both levels on RTL; partition netlist pass; top netlist pass | R09 (`reset_check.py`) | `b9bea17` |
@@ -69,6 +69,7 @@ figure and cause:
 - `maia_bisr:crossings:unlisted/func`: 64 register-port and reset crossings had no entry in the whole run (R09); the entries are now in signoff/maia_bisr.toml and a run of crossings alone passes 11 of 11
 - `maia_bisr:structure:unread_input`: 15 write-data bits outside every register field were not listed in the whole run (R09); they are now allowed, and a run of structure alone passes 7 of 7
 - `flat_timing`: hold misses across the boundary (R09): -42.7 ps at FF from u_quad3 sum_data into u_receiver3, -41.2 ps in capture at the fail-vector inputs of u_quad0; the script also fails on 15 unloaded write-data nets and 560 fail-vector nets that it reads as partly annotated
+- `maia_bisr:ir:drop/VDD`: 2.67% against 1.9% at the workload's power, 18.7 mV at the record buffer's macro (R09): the south strip has no VDD M8 strap below 49 um, so its current reaches M9 through the partitions' straps; straps over the strip are the next step
 - `ir_drop_func`: VDD 3.27% and VSS 3.93% of 0.63 V at 1.25 times the functional peak, against 3% (R09, estimate from RTL activity): the top's drop is 17.0 mV VDD and 22.7 mV VSS, worst in the south strip, which has no M8 strap below 49 um
 
 Also open, by our reading of the runs:
