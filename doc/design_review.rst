@@ -125,8 +125,8 @@ has not passed.
      - capture timing at SS and FF on every scan-enable and clock-gate enable
        pin; scan shift simulation from shift into one capture
      - partition: sign-off slack passes in capture at SS and FF, and the
-       routed netlist shifts and captures as the stitched one does (R09); top
-       in R09
+       routed netlist shifts and captures as the stitched one does (R09); top:
+       scan simulation passes, capture hold open in ``reg_clk``'s branch (R09)
    * - 11
      - In the test modes the functional ports were timed on ``clk`` and
        ``reg_clk``, while their registers run on the phases, which made the
@@ -136,8 +136,8 @@ has not passed.
        register ports on ``shift_ph0``, each with that phase's mean arrival.
      - sign-off timing and crossings in ``capture`` and ``shift`` at SS and FF;
        ``signoff run --early`` in CI for the constraints
-     - partition: sign-off slack and crossings pass in every mode (R09); top
-       in R09
+     - partition: sign-off slack and crossings pass in every mode (R09); top:
+       setup passes in every mode, hold open in capture and shift (R09)
    * - 12
      - Partitions of about 4:5 were planned to keep the block 2.4:1, but 2:3
        partitions fit when the row of partitions is narrower than the block.
