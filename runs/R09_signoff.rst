@@ -30,7 +30,11 @@ check is port skew, 93.3 ps at SS against 50 ps.
 Top
 ---
 
-The top's whole run on the layout of R08:
+The top's whole run on the layout of R08 took 75 minutes on 6 jobs and ends:
+
+::
+
+  SIGNOFF FAIL maia_bisr (not signed off): 21 passed; failed: structure, crossings, ir, drc, parasitics, slack, electrical; open: levels
 
 .. list-table::
    :header-rows: 1
@@ -56,6 +60,13 @@ The top's whole run on the layout of R08:
      - 64 unlisted crossings, 15 unread write-data bits
      - entries were missing; with them, ``--only crossings,structure`` passes
        11 of 11 and 7 of 7
+   * - drc
+     - 36 markers of M4.S.2 on 274 of 1,368 windows
+     - first at (393.66, 56.77) um, just above the partitions' south edge;
+       not yet examined
+   * - levels
+     - open
+     - the partition's own run is OPEN
    * - ir
      - VDD 2.67% against 1.9%, VSS pass
      - 18.7 mV at the record buffer's macro in the south strip, which has no

@@ -13,8 +13,11 @@ controller.
 The design is **not signed off**. Both levels are routed to GDS, with the partition's
 routed layout inside the top's. The partition's whole sign-off run ends
 SIGNOFF OPEN, with port skew as its one open check (R09). The top's whole run
-fails hold in three modes, among others, for causes that are known and listed
-below, and two of our own checks fail (flat timing and static IR).
+ends SIGNOFF FAIL with 21 checks passed: hold in three modes, the fail-vector
+ports wired straight to the partitions, three slews, VDD drop, 36 DRC markers
+and two configuration entries added after the run are the misses, each listed
+below with its cause. Two of our own checks fail (flat timing and static IR
+at the functional peak).
 
 ## Targets
 
@@ -36,7 +39,7 @@ instead of a gate-level run, are estimates.
 | static IR at 1.25x peak functional power | 3% per rail, both levels together | VDD 3.27%, VSS 3.93% (estimate); pending | R09 (`ir_drop.py`) | `b9bea17` |
 | static IR at 1.25x shift power | 3% per rail, both levels together | pass: VDD and VSS 1.44% (9.1 mV) | R09 (`ir_drop.py`) | `b9bea17` |
 | static IR at the workload's power (sign-off) | 0.5% partition, 1.9% top | partition pass; top VSS pass, VDD 2.67% (18.7 mV at the record buffer); pending | R09 | `b9bea17` |
-| DRC and LVS | clean | partition pass; top LVS pass, DRC see R09 | R09 | `b9bea17` |
+| DRC and LVS | clean | partition pass; top LVS pass, DRC 36 M4 spacing markers (274 of 1,368 windows); pending | R09 | `b9bea17` |
 | scan chains shift and capture | every chain | partition pass (routed, 1,283 cycles); top pass (routed, 40 chains, 2,217 cycles) | R09 (`scan_sim.py`) | `b9bea17` |
 | no control output unknown after reset | every control output | pass at both levels on RTL; partition netlist pass; top netlist pass | R09 (`reset_check.py`) | `b9bea17` |
 | coverage over all runs | 90% of lines and branches | pass (signoff `coverage`, in CI) | R09 | `3ac1fc5` |
@@ -69,6 +72,8 @@ figure and cause:
 - `maia_bisr:crossings:unlisted/func`: 64 register-port and reset crossings had no entry in the whole run (R09); the entries are now in signoff/maia_bisr.toml and a run of crossings alone passes 11 of 11
 - `maia_bisr:structure:unread_input`: 15 write-data bits outside every register field were not listed in the whole run (R09); they are now allowed, and a run of structure alone passes 7 of 7
 - `flat_timing`: hold misses across the boundary (R09): -42.7 ps at FF from u_quad3 sum_data into u_receiver3, -41.2 ps in capture at the fail-vector inputs of u_quad0; the script also fails on 15 unloaded write-data nets and 560 fail-vector nets that it reads as partly annotated
+- `maia_bisr:drc:rule/M4.S.2`: 36 M4 spacing markers on 274 of 1,368 windows, first at (393.66, 56.77) um just above the partitions' south edge (R09), not yet examined
+- `maia_bisr:levels:maia_quad`: the partition's own whole run is OPEN (port skew), so the top is open at this check (R09)
 - `maia_bisr:ir:drop/VDD`: 2.67% against 1.9% at the workload's power, 18.7 mV at the record buffer's macro (R09): the south strip has no VDD M8 strap below 49 um, so its current reaches M9 through the partitions' straps; straps over the strip are the next step
 - `ir_drop_func`: VDD 3.27% and VSS 3.93% of 0.63 V at 1.25 times the functional peak, against 3% (R09, estimate from RTL activity): the top's drop is 17.0 mV VDD and 22.7 mV VSS, worst in the south strip, which has no M8 strap below 49 um
 
