@@ -12,7 +12,7 @@ export PIN_ORDER     := $(CURDIR)/flow/pins/north_order.txt
 
 STAGES = synth floorplan pdn scan place
 
-.PHONY: help test test-function test-flow count-slice place signoff reset-check flat-timing cell-mix ir-drop bumps scan-sim-quad scan-sim-bisr $(foreach s,$(STAGES) global-place detail-place abstract image gate stitch,$(s)-quad $(s)-bisr) check-floorplan
+.PHONY: help test test-function test-flow count-slice place signoff reset-check flat-timing cell-mix ir-drop bumps scan-sim-quad scan-sim-bisr $(foreach s,$(STAGES) global-place detail-place abstract image gate stitch,$(s)-quad $(s)-bisr) check-floorplan check-floorplan-top
 
 help:
 	@echo "make place                  both levels through detailed placement"
@@ -28,6 +28,9 @@ help:
 
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py
+
+check-floorplan-top:
+	$(PYTHON) scripts/check_floorplan.py --top $(BUILD)/maia_bisr/3_pdn.odb
 
 # Test command of CI: the function checks and the flow side by side, then
 # the model's and the flow's own tests
@@ -101,7 +104,7 @@ cell-mix: route-quad route-bisr
 # Sign-off: both levels rebuilt to GDS, the sign-off command on each, and
 # then the checks of our own. Every step runs, and any failure fails the
 # target at the end.
-OWN_CHECKS = scan-sim-quad scan-sim-bisr reset-check flat-timing cell-mix ir-drop
+OWN_CHECKS = check-floorplan-top scan-sim-quad scan-sim-bisr reset-check flat-timing cell-mix ir-drop
 signoff:
 	$(MAKE) --no-print-directory route-quad route-bisr
 	status=0; \
@@ -109,6 +112,9 @@ signoff:
 	signoff run signoff/maia_bisr.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	exit $$status
+
+# Hand-off views
+include flow/views.mk
 
 # Front targets, one inner make per level
 quad_DESIGN = maia_quad
@@ -206,7 +212,7 @@ $(RUN)/1_synth.v: $(call sum,$(VERILOG_FILES)) $(call sum,flow/$(DESIGN)/config.
 $(RUN)/2_floorplan.odb: $(RUN)/1_synth.v $(call sum,$(FLOW_SCRIPTS)/floorplan.tcl) $(call sum,$(FLOW_SCRIPTS)/setup.tcl) $(call sum,$(PIN_ORDER)) $(call sum,flow/$(DESIGN)/config.mk)
 	$(OPENROAD) $(FLOW_SCRIPTS)/floorplan.tcl 2>&1 | tee floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
-$(RUN)/3_pdn.odb: $(RUN)/2_floorplan.odb $(call sum,$(FLOW_SCRIPTS)/pdn.tcl)
+$(RUN)/3_pdn.odb: $(RUN)/2_floorplan.odb $(call sum,$(FLOW_SCRIPTS)/pdn.tcl) $(if $(filter maia_bisr,$(DESIGN)),$(call sum,$(FLOW_SCRIPTS)/pdn_strip.tcl))
 	$(OPENROAD) $(FLOW_SCRIPTS)/pdn.tcl 2>&1 | tee pdn.log; test $${PIPESTATUS[0]} -eq 0
 
 $(RUN)/4_scan.odb: $(RUN)/3_pdn.odb $(call sum,$(FLOW_SCRIPTS)/scan.tcl)
@@ -247,7 +253,7 @@ $(VIEWS): $(RUN)/11_final.odb $(call sum,$(FLOW_SCRIPTS)/final_views.tcl) $(call
 	cd $(RUN) && LIB_CORNER=TT timeout $(RUN_LIMIT) openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(FLOW_SCRIPTS)/final_views.tcl 2>&1 | tee final_typical.log; test $${PIPESTATUS[0]} -eq 0
 	cd $(RUN) && LIB_CORNER=SS timeout $(RUN_LIMIT) openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(FLOW_SCRIPTS)/final_views.tcl 2>&1 | tee final_slow.log; test $${PIPESTATUS[0]} -eq 0
 
-$(RUN)/11_final.png: $(RUN)/11_final.odb $(call sum,$(FLOW_SCRIPTS)/final_image.tcl)
+$(RUN)/11_final.png: $(RUN)/11_final.odb $(call sum,$(FLOW_SCRIPTS)/final_image.tcl) $(call sum,$(FLOW_SCRIPTS)/image.tcl) $(call sum,$(FLOW_SCRIPTS)/layout_picture.py)
 	cd $(RUN) && timeout 600 openroad -no_init -no_splash -exit $(FLOW_SCRIPTS)/final_image.tcl >final_image.log 2>&1 \
 		|| { cat final_image.log; exit 1; }
 	@ls -l $@
@@ -273,7 +279,7 @@ $(ABSTRACT_DIR)/maia_quad.lef: $(RUN)/7_stitch.odb $(call sum,$(FUNC_SDC)) $(cal
 	cd $(RUN) && LIB_CORNER=FF timeout $(RUN_LIMIT) openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(FLOW_SCRIPTS)/abstract.tcl 2>&1 | tee abstract_fast.log; test $${PIPESTATUS[0]} -eq 0
 	cd $(RUN) && LIB_CORNER=TT timeout $(RUN_LIMIT) openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(FLOW_SCRIPTS)/abstract.tcl 2>&1 | tee abstract_typical.log; test $${PIPESTATUS[0]} -eq 0
 
-$(RUN)/6_detail_place.png: $(RUN)/6_detail_place.odb $(call sum,$(FLOW_SCRIPTS)/image.tcl)
+$(RUN)/6_detail_place.png: $(RUN)/6_detail_place.odb $(call sum,$(FLOW_SCRIPTS)/image.tcl) $(call sum,$(FLOW_SCRIPTS)/layout_picture.py)
 	cd $(RUN) && timeout 600 openroad -no_init -no_splash -exit $(FLOW_SCRIPTS)/image.tcl >image.log 2>&1 \
 		|| { cat image.log; exit 1; }
 	@ls -l $@

@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by reviewers who had no part in
-it and worked concrete cases through it. Each finding below is a failing case
+The plan was checked against the requirements by working concrete cases
+through it. Each finding below is a failing case
 that was shown, with its severity, the fix now in the specification, and the
 test or run that covers it. A second pass over the plan added findings 15 to 20.
 The change of the candidate table that followed from finding 18 changes the
@@ -237,3 +237,59 @@ has not passed.
        the exhaustive search on random sectors.
      - model soundness test on random sectors
      - pass (model tests)
+   * - 22
+     - The top's 560 fail-vector ports lay on their partitions' pins with no
+       buffer and no wire, so sign-off found them unbuffered and without
+       parasitics (R09). A buffer placed beyond the partition would cross it.
+     - high
+     - A strip of 14 rows (3.78 um) between the north edge and the
+       partitions holds one port buffer under each pin, placed by script in
+       the committed pin order. The top's core ends two rows below the north
+       edge, as at the south edge, since a row whose rail lies on the die edge
+       gets no via stack.
+     - ``check_floorplan.py --top``; ``signoff run`` checks ``parasitics`` and
+       ``electrical``
+     - open (R10)
+   * - 23
+     - Case from finding 22. At the 4.32 um pitch of the top's M5 and M6
+       straps, 53 of the 560 fail-vector pins (0.827 um apart, on M5) fall
+       within a strap pair, for example ``fv0_bits[19]`` at x = 57.672 um
+       inside a VDD strap at 57.66 to 57.78 um.
+     - high
+     - The strip has no M5 or M6 supply. Its rails are fed from the M7 straps
+       by stacks of single vias, each on an M5 track at least 0.096 um from
+       every pin (798 stacks).
+     - ``check_floorplan.py --top`` fails where a pin track meets a supply
+       shape (seen to fail in its tests)
+     - pass on the top's grid (R10)
+   * - 24
+     - In the test modes the core, the register domain and quadrant 0 all run
+       on ``shift_ph0``, but the chain that aligns ``reg_clk`` with the core in
+       func sat after the register domain's clock mux and delayed it in the
+       test modes too (hold -383 ps in capture and shift, R09). The core also
+       met quadrant 0 about 150 ps early there.
+     - high
+     - The ``reg_clk`` chain moves to the mux's functional input. Chains on
+       the test inputs of the core's and the register domain's muxes align
+       both with quadrant 0 in the test modes.
+     - ``signoff run`` hold in capture and shift at SS and FF
+     - open (R10)
+   * - 25
+     - The partition's port registers at the foot of the east macro channel
+       were clocked 93 ps after the mean of all port registers (R07), through
+       an 85 um wire back down the channel from the tree's root.
+     - medium
+     - A branch of their own from a tap beside the clock pin, over the macros'
+       south edge, with delay buffers to the other port registers' mean.
+     - ``signoff run`` port skew of the partition
+     - open (R10)
+   * - 26
+     - Where an M5 strap lies over a macro's pin edge, the macro grid's via
+       pad ends 38 nm from the wire that leaves the next signal pin (M4.S.2).
+       The partition's DRC drops it on the black-box macro's pins, the top's
+       DRC counts it (36 markers, R09).
+     - medium
+     - The ECO stage removes such a via where its pin row keeps another
+       (110 in the partition).
+     - ``signoff run`` DRC of the top
+     - open (R10)

@@ -1,72 +1,390 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``maia_bisr`` next to the eMRAM
-test controller and the fuse controller. Ports, registers and formats are in the
-interface description, and operation in the specification.
+``maia_bisr`` is a hard macro that sits between the eMRAM test controller and
+the fuse controller. It contains four ``maia_quad`` partitions and needs one
+supply, two clocks, two resets and the test controls. Ports, registers and
+link formats are in the interface description, and operation in the
+specification.
 
-Placement and pins
-------------------
+Figures come from the named runs R07 to R09. Those marked "(changes)" will
+change with the closure runs and are updated then.
 
-The block is a hard macro of 565.9 x 233.3 um, routed on M2 to M7, with power
-on M7 to M9. Its VDD and VSS straps on M9 are fed from bumps on a 50 um grid
-over the block, the two rails offset by 25 um in x and y. Nothing of the chip may
-route over the block below M8.
+Outline and pins
+----------------
 
-All four fail-vector ports are on the north edge, in the order of
-``flow/pins/north_order.txt``, quadrant 0 at the west. That order matches the
-test controller's frozen pin order and must not be changed by either side. The
-fuse link, the register port, the clock, the resets and the test ports are on
-the south edge. The scan ports of each quadrant's chains sit under that
-quadrant, and those of the top's own chains between quadrants 2 and 3.
+The block is 565.866 x 233.28 um (R08, changes). The partitions line the north
+edge, quadrant 0 at the west (``u_quad0`` at x = 30.0 to 149.0 um, each next
+one 128.9 um further east), and the top's own logic and macros fill a 55 um
+strip along the south edge. Every signal pin is on M5, on the north or south edge. No pin is on the
+east or west edge. The positions below are those of the R08 layout (changes).
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
 
-``clk`` and ``reg_clk`` are independent. The block contains its own
-synchronizers for ``reg_req``, for the acknowledge, and for both resets, so no
-outside relation between the clocks is assumed. Both resets may be asserted
-asynchronously. Each must stay low for its minimum length (16 core clock cycles
-for ``rst_n``, 8 ``reg_clk`` cycles for ``reg_rst_n``) with its clock running,
-because every register but the synchronizers resets synchronously.
+   * - pins
+     - edge
+     - x (um)
+   * - ``fv0_*`` to ``fv3_*``, 140 each
+     - north
+     - 32.1 to 147.0, 161.0 to 276.0, 290.0 to 405.0, 418.9 to 533.9
+   * - ``reg_*``, ``reg_clk``, ``reg_rst_n``
+     - south
+     - 0.8 to 28.0
+   * - ``scan_in``, ``scan_out`` of quadrant ``q`` (bits ``8q+8`` to ``8q+15``)
+     - south
+     - inputs 30.8 to 31.5, outputs 88.9 to 93.6, each plus 128.9q
+   * - ``test_mode``, ``scan_enable``
+     - south
+     - 223.0
+   * - ``clk``, ``rst_n``
+     - south
+     - 257.8
+   * - ``scan_in``, ``scan_out`` of the top (bits 0 to 7)
+     - south
+     - 356.6 to 358.1
+   * - ``fuse_*``
+     - south
+     - 281.3 to 284.6
 
-After ``rst_n`` the partitions clear their macros, which takes about 260 cycles.
-The test controller may offer vectors at any time, and they are taken once
-``fv<q>_ready`` rises.
+The north pins follow the eMRAM test controller's frozen order
+(``flow/pins/north_order.txt``), which neither side may change. Within each
+quadrant's group come ``fv<q>_valid``, ``fv<q>_ready``, ``fv<q>_kind``,
+``fv<q>_last`` and ``fv<q>_row[0]`` to ``[7]`` from the west, then
+``fv<q>_bits[0]`` to ``[127]``. These ports run straight onto the partitions'
+own pins without a buffer of the top, so the chip's drivers see a partition's
+input pin (see the open items). The views list every north pin with its
+position.
 
-Fuse link
+Layers and routing over the block
+---------------------------------
+
+The partitions route on M2 to M6, and the top routes on M2 to M7. The supply
+grid uses M1 and M2 rails and straps on M5 to M9. The abstract therefore blocks
+M1 to M9 over the whole outline, and the chip may route nothing over the block.
+The chip connects to the block only at its signal pins and at the bumps on the
+M9 straps.
+
+Note that the M9 straps end 9 nm beyond the north edge (y = 233.289 um), and
+the abstract's obstructions 23 nm beyond it, so the chip must keep its own M9
+shapes that far off.
+
+Supply and bumps
+----------------
+
+The block has one supply, VDD at 0.7 V nominal (0.63 V at SS and 0.77 V at FF,
+as the models are characterized) and VSS. Both are fed from bumps over the
+block, each bump where its rail's M9 strap (vertical) crosses its M8 strap
+(horizontal). Both straps are 1.6 um wide and 50 um apart for each rail, and
+the rails are 25 um apart. The bumps below are those of the R08 grid (changes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bumps
+     - x (um)
+     - y (um)
+   * - VDD
+     - 44 (11 x 4)
+     - 49.2 + 50i, i = 0 to 10
+     - 49.74 + 50j, j = 0 to 3
+   * - VSS
+     - 55 (11 x 5)
+     - 24.2 + 50i, i = 0 to 10
+     - 24.74 + 50j, j = 0 to 4
+
+The abstract gives each rail's whole M8 and M9 straps as its supply pin. The
+block draws 160.2 mW at 1.25 times its functional peak and 35.1 mW at 1.25
+times shift power, at SS (R09, an estimate from RTL activity). A VDD M8 strap
+over the south strip is planned, which can add VDD bumps below y = 49 um
+(changes).
+
+Static IR
 ---------
 
-A record is four sections and a closing word with ``fuse_last``. A reset of the
-core drops ``fuse_valid`` even in the middle of a record, so the fuse controller
-must discard a record that ends without its closing word, and must check the
-CRC-16 of every record before it burns fuses. Record numbers start at 0 after
-each reset.
+The requirement is at most 3% static drop per rail at 1.25 times the power of
+each workload, 18.9 mV at SS (0.63 V). The block's 3% counts from its bumps,
+with ideal supplies at the bumps, and covers the top's grid and the
+partition's together. Drop in the package, the bumps and the chip's supply
+network up to the bumps is not part of it and must be budgeted by the chip
+team. Inside the block, the 3% at 1.25 times peak is 2.4% at the workload's
+power, of which 1.9% goes to the top and 0.5% to the partition (Power and
+static IR, Budget).
 
-Test modes
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - rail
+     - top (mV)
+     - partition (mV)
+     - sum
+     - against 3%
+   * - ``func``
+     - VDD
+     - 17.0
+     - 3.6
+     - 20.6 mV, 3.27%
+     - over
+   * - ``func``
+     - VSS
+     - 22.7
+     - 2.1
+     - 24.8 mV, 3.93%
+     - over
+   * - ``shift``
+     - VDD
+     - 8.4
+     - 0.6
+     - 9.1 mV, 1.44%
+     - within
+   * - ``shift``
+     - VSS
+     - 8.4
+     - 0.6
+     - 9.1 mV, 1.44%
+     - within
+
+These are from R09 (changes). The worst drop is in the south strip, which has
+no VDD M8 strap below y = 49 um. The views hold the IR maps of both workloads
+with their worst instances.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_enable``
+     - ``clk``
+     - registers clocked by
+   * - ``func``
+     - 0
+     - 0
+     - 1.0 GHz
+     - ``clk``, and ``reg_clk`` (100 MHz, asynchronous) at the register port
+   * - ``capture``
+     - 1
+     - driven by the tester
+     - 400 MHz
+     - ``shift_ph0`` at the top and register port, ``shift_ph<q>`` in quadrant ``q``
+   * - ``shift``
+     - 1
+     - 1
+     - 400 MHz
+     - as in ``capture``
+
+In the test modes the block divides the tester's ``clk`` into four 100 MHz
+phases that rise 2.5 ns apart. ``test_mode`` is static during a test and must
+be low for at least three ``clk`` edges before each test, which clears the
+phase counter. The first rising edge of ``shift_ph0`` follows the third rising
+``clk`` edge at which ``test_mode`` is high, and ``shift_ph1`` to
+``shift_ph3`` follow on the fourth to sixth edges. ``scan_enable`` must change
+within 1 ns after a ``shift_ph0`` edge and then reach all four phases. In
+``shift`` it stays high for the whole load and unload.
+
+Resets
+------
+
+Both resets are active low, may be asserted asynchronously and are
+synchronized inside the block. Each must stay low for its minimum length with
+its clock running, because every other register resets synchronously.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+   * - ``rst_n``
+     - 16 cycles of ``clk`` in ``func``, of ``shift_ph0`` in the test modes
+     - the core, the partitions and the register file
+   * - ``reg_rst_n``
+     - 8 cycles of ``reg_clk``
+     - the register port's ``reg_clk`` side
+
+After ``rst_n`` the partitions clear their macros, which takes about 260
+cycles. The test controller may offer vectors at any time, and they are taken
+once ``fv<q>_ready`` rises. A reset of
+the core drops ``fuse_valid`` even in the middle of a record, so the fuse
+controller must discard a record that ends without its closing word.
+
+Port budgets
+------------
+
+A budget is the time outside the block, from the clock edge at the block's
+registers to the pin (inputs) or from the pin to the next edge (outputs). The
+minimum is 0 for every port. Every port is driven by a ``BUFx2_ASAP7_75t_R``
+and loaded with 5 fF in every mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - ``func``
+     - ``capture`` and ``shift``
+   * - ``fv<q>_*``
+     - 450 ps, ``clk``
+     - 1 ns, ``shift_ph<q>``
+   * - ``fuse_*``
+     - 550 ps, ``clk``
+     - 1 ns, ``shift_ph0``
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - 5 ns, ``reg_clk``
+     - 1 ns, ``shift_ph0``
+   * - ``scan_in``
+     - 400 ps, ``clk``
+     - 1 ns, the chain's phase
+   * - ``scan_out``
+     - 500 ps, ``clk``
+     - 1 ns, the chain's phase
+   * - ``rst_n``, ``reg_rst_n``
+     - asynchronous
+     - 1 ns, ``shift_ph0``
+   * - ``scan_enable``
+     - held at 0
+     - 1 ns after ``shift_ph0`` in ``capture``, held at 1 in ``shift``
+   * - ``test_mode``
+     - held at 0
+     - held at 1
+
+The scan ports are timed in ``func`` too, although the chains do not shift
+there, because each chain's last flip-flop drives ``scan_out`` in every mode.
+In ``func`` the budgets count from the mean clock arrival at the block's
+registers, which comes 698 ps (SS) and 409 ps (FF) after the edge at ``clk``,
+and 696 ps and 406 ps after ``reg_clk`` (R08 layout, changes).
+
+Timing at chip level
+--------------------
+
+In ``func`` the chip times the block with its Liberty models at SS, TT and FF.
+Their arcs count from the ``clk`` and ``reg_clk`` pins and include the block's
+clock insertion delay, which the models give as ``min_clock_tree_path`` and
+``max_clock_tree_path``. For a rising edge these are 208 to 782 ps for ``clk``
+and 672 to 687 ps for ``reg_clk`` at SS, and 123 to 492 ps and 395 to 403 ps at
+FF (R08 layout, changes). The chip's tree must reach ``clk`` early enough that the chip's own
+registers on the block's ports see their edge with the block's registers.
+
+No models are written for ``capture`` and ``shift``, since their clocks are
+made inside the block. The chip times these modes against the budgets of the
+block's ``capture`` and ``shift`` SDC instead: every path between a block pin
+and the tester side gets 1 ns from the edge of the phase behind the pin, and
+the phase edges follow ``clk`` as described above. At 100 MHz per phase this
+leaves the chip a wide margin. Where a path is tight, the chip can time the
+block flat in these modes from its netlist, SPEF and the SDC of the mode, which
+read on their own.
+
+Scan
+----
+
+There are 40 chains, each from ``scan_in[k]`` to ``scan_out[k]``. Each scan
+flip-flop drives the next from its inverted output, so a chain of odd length
+inverts its data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flip-flops
+     - clock in the test modes
+   * - 0 to 2
+     - 1,060, 1,059 and 1,059 (the top's core registers)
+     - ``shift_ph0``
+   * - 3
+     - 34 (the register port)
+     - ``shift_ph0``
+   * - 4 to 7
+     - 1 each (the reset register of quadrants 0 to 3)
+     - ``shift_ph0`` to ``shift_ph3``
+   * - ``8q+8`` to ``8q+15``
+     - 593 each (quadrant ``q``)
+     - ``shift_ph<q>``
+
+The scan chain description in the views gives each chain's ports and their
+positions, its length and parity, its clock and the order of its flip-flops,
+traced in the final netlist. The order changes with every layout run.
+
+Open items
 ----------
 
-``test_mode`` selects the test clocks and must be static during test. Set it
-while ``clk`` is stopped or running. The first ``shift_ph0`` edge follows the
-third ``clk`` rising edge at which ``test_mode`` is high, and the phases follow
-at 2.5 ns intervals with ``clk`` at 400 MHz. The scan chains of the top and of
-quadrant 0 shift on ``shift_ph0``, and those of quadrant ``q`` on
-``shift_ph<q>``, so the tester must present each chain's bit before its own
-phase edge. ``scan_enable`` must change within 1 ns after a ``shift_ph0`` edge.
+These items of the last sign-off run (R09) bear on integration (changes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - effect on the chip
+   * - Hold in ``func``, -30.7 ps at FF from ``u_quad3`` into ``u_receiver3``
+     - inside the block; its fix changes the netlist, SPEF and models
+   * - Hold in ``capture`` and ``shift``, -383 ps at SS into the register port's acknowledge synchronizer
+     - test patterns through the register port's acknowledge can fail until the ``reg_clk`` buffer chain moves to the mux's functional input
+   * - 560 fail-vector ports without a wire or buffer of the top
+     - the chip drives the partitions' pins directly, and the SPEF has no parasitics for these nets
+   * - Static IR over its limit in ``func`` (above) and VDD at 2.67% against 1.9% at the workload's power
+     - a VDD M8 strap over the south strip is planned, which can change the supply pins and bumps
+   * - 36 M4 spacing markers (M4.S.2) in the top
+     - the GDS is not DRC clean yet
+   * - 3 pins over the 320 ps slew limit at SS
+     - an ECO resize changes the netlist, SPEF and models
 
 Views
 -----
 
-``make signoff`` (or ``make route-quad route-bisr``) writes the hand-off views
-under ``build/flow/``: for each level ``11_final.gds``, ``11_final.v``,
-``11_final.def`` and the SPEF of each corner, and for ``maia_quad`` its LEF
-abstract and Liberty views at SS, TT and FF in ``final/``. The SDCs are the
-files in ``constraints/``. Each partition's views were written one corner a
-session, from the func SDC with no driving cell on the clock port.
+``make views RUN_NAME=<run>`` writes the hand-off views of the final databases
+to ``build/views``, in about 4 minutes on 3 threads. It fails, listing what is
+missing, when a view cannot be written, when a source is older than its
+level's final database or when no IR maps of both workloads are found.
 
-Inside the block, the port registers of a partition see the clock 297 ps
-(SS), 229 ps (TT) and 190 ps (FF) after the partition's clock pin on average.
-The top's tree is delayed by the partition's insertion delay, so the paths
-between the two levels are timed inside the block, and the chip sees only the
-block's own port budgets.
+.. list-table::
+   :header-rows: 1
 
+   * - file
+     - contents
+   * - ``MANIFEST``
+     - every file with its run, commit and SHA-256, and notes on how it was written
+   * - ``maia_bisr/maia_bisr.gds``
+     - layout with the four partitions placed
+   * - ``maia_bisr/maia_bisr.lef``
+     - abstract for the chip
+   * - ``maia_bisr/maia_bisr_{slow,typical,fast}.lib``
+     - timing models in ``func`` at SS, TT and FF
+   * - ``maia_bisr/maia_bisr.v``
+     - netlist without supply pins, fillers and taps
+   * - ``maia_bisr/maia_bisr_physical.v``
+     - netlist with every cell and its supply pins
+   * - ``maia_bisr/maia_bisr_{slow,typical,fast}.spef``
+     - parasitics
+   * - ``maia_bisr/maia_bisr_{func,capture,shift}.sdc``
+     - constraints of each mode with the port budgets
+   * - ``maia_bisr/maia_bisr_north_pins.txt``
+     - north pins from west to east with their positions
+   * - ``maia_bisr/maia_bisr_scan_chains.txt``
+     - scan chain description
+   * - ``maia_quad/``
+     - the same for the partition, whose abstract and models are those the top was built with
+   * - ``ir/``
+     - IR maps of both levels in both workloads (VDD left, VSS right), the IR run's figures and a summary table
+
+Each level's models are written one corner a session, because with several
+corners loaded the fast model takes the slow clock-to-output, and the top's
+model of a corner reads the partition's model of the same corner. The clock
+ports have no driving cell there, because it would be counted into every arc.
+The area in the models (51,084 um2 for the top) is not the outline's, which
+must be taken from the abstract.
+
+``write_abstract_lef`` gives the M9 straps as supply pins, but of M8 only the
+40 nm where each strap meets the west and east edges, together with the ends of
+the M1, M2 and M6 rails. The views script replaces each supply pin by the whole
+M8 and M9 straps of its net from the database.
+
+The SDC of each mode is written by ``write_sdc`` after reading the mode's SDC
+on the final database with its SS parasitics, so every budget and reference
+register is resolved and nothing else is sourced.
+
+Two things cannot be delivered as the kit stands. The fakeram macros have no
+layout in the kit, so they are empty cells in both GDS files. The kit's
+extraction rules have one corner, so the three SPEF files hold the same
+parasitics, and the corners differ only in their cell libraries.

@@ -44,6 +44,18 @@ foreach inst [$block getInsts] {
     puts "cell\t[$master getName]\t[$master getType]\t$area"
   }
 }
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        puts "supply\t[$net getName]\t[[$sbox getTechLayer] getName]\t[box $sbox]"
+      }
+    }
+  }
+}
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach shape [$bpin getBoxes] {
@@ -88,7 +100,7 @@ def dump(odb):
     if result.returncode != 0:
         output = (result.stdout + result.stderr).strip()
         raise RuntimeError(f"openroad could not read {odb}: {output[-400:]}")
-    facts = {"row": [], "macro": [], "cell": [], "pin": []}
+    facts = {"row": [], "macro": [], "cell": [], "pin": [], "supply": []}
     for line in result.stdout.splitlines():
         fields = line.split("\t")
         if fields[0] in ("die", "core"):
@@ -99,6 +111,8 @@ def dump(odb):
             facts["macro"].append((fields[1], fields[2], fields[3], tuple(map(float, fields[4:8]))))
         elif fields[0] == "cell":
             facts["cell"].append((fields[1], fields[2], float(fields[3])))
+        elif fields[0] == "supply":
+            facts["supply"].append((fields[1], fields[2], tuple(map(float, fields[3:7]))))
         elif fields[0] == "pin":
             facts["pin"].append((fields[1], fields[2], fields[3], tuple(map(float, fields[4:8]))))
     if "die" not in facts or "core" not in facts:
@@ -199,6 +213,42 @@ def check_placed(facts, order, halo, errors):
         errors.append(f"no scan flops in the placed partition ({plain} DFFHQN)")
 
 
+STRIP_LAYERS = ("M5", "M6")
+PIN_CLEARANCE = 0.024
+STACK_PAD = 0.2
+
+
+def check_strip(facts, errors):
+    """The top's north strip carries no M5 or M6 supply, and no pin track meets a strap."""
+    die = facts["die"]
+    partitions = [box for _, master, _, box in facts["macro"] if master == "maia_quad"]
+    if len(partitions) != 4:
+        errors.append(f"{len(partitions)} maia_quad partitions in the top, planned 4")
+        return
+    strip_bottom = max(box[3] for box in partitions)
+    straps = [(net, layer, box) for net, layer, box in facts["supply"] if layer in STRIP_LAYERS]
+    # Via stack pads may stand in the strip, straps may not
+    in_strip = [(net, layer, box) for net, layer, box in straps
+                if box[3] > strip_bottom + 1e-3 and max(box[2] - box[0], box[3] - box[1]) > STACK_PAD]
+    if in_strip:
+        net, layer, box = in_strip[0]
+        errors.append(f"{len(in_strip)} {'/'.join(STRIP_LAYERS)} supply straps reach into the north strip "
+                      f"above {strip_bottom:.3f} um, e.g. {net} on {layer} at {box}")
+    north = [(name, box) for name, kind, layer, box in facts["pin"]
+             if kind not in ("POWER", "GROUND") and box[3] >= die[3] - 1e-3]
+    if not north:
+        errors.append("no signal pin on the top's north edge")
+    met = []
+    for name, pin in north:
+        track = (pin[0] - PIN_CLEARANCE, strip_bottom, pin[2] + PIN_CLEARANCE, die[3])
+        for net, layer, box in straps:
+            if overlaps(track, box):
+                met.append(f"{name} and {net} on {layer}")
+                break
+    if met:
+        errors.append(f"{len(met)} north pins meet a supply strap on their way to the partition, e.g. {met[0]}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--placed", type=Path, default=RUN / "6_detail_place.odb")
@@ -206,7 +256,22 @@ def main():
     parser.add_argument("--partition-config", type=Path, default=ROOT / "flow" / "maia_quad" / "config.mk")
     parser.add_argument("--top-config", type=Path, default=ROOT / "flow" / "maia_bisr" / "config.mk")
     parser.add_argument("--pin-order", type=Path, default=ROOT / "flow" / "pins" / "north_order.txt")
+    parser.add_argument("--top", type=Path, help="the top's database with its grid: check its north strip only")
     args = parser.parse_args()
+
+    if args.top:
+        errors = []
+        try:
+            check_strip(dump(args.top), errors)
+        except (OSError, RuntimeError, ValueError, subprocess.TimeoutExpired) as error:
+            errors.append(f"cannot check: {error}")
+        for error in errors:
+            print(f"FAIL: {error}")
+        if errors:
+            print(f"check_floorplan: {len(errors)} failed")
+            return 1
+        print("check_floorplan: the top's north strip is clear of M5 and M6 supply")
+        return 0
 
     errors = []
     quad = read_settings(args.partition_config)

@@ -15,6 +15,9 @@ RAILS = ("VDD", "VSS")
 BUMP_LAYER = "M9"
 CROSS_LAYER = "M8"
 TOLERANCE = 0.01
+# Only the bump straps carry bumps. The summary strip's extra M8 straps are
+# narrower.
+BUMP_STRAP = 1.6
 
 
 class BumpError(Exception):
@@ -72,6 +75,8 @@ def centres(straps, rail, layer, vertical):
         if net != rail or name != layer:
             continue
         if (y_max - y_min > x_max - x_min) != vertical:
+            continue
+        if abs(min(x_max - x_min, y_max - y_min) - BUMP_STRAP) > TOLERANCE:
             continue
         values.add(round((x_min + x_max) / 2 if vertical else (y_min + y_max) / 2, 3))
     return sorted(values)

@@ -87,3 +87,11 @@ max = 2.0
 [[goal]]
 figure = "bench_search_cycles_per_line"
 max = 256
+
+# Outline: about 2.4:1. Four partitions of at most 22,000 um2 (2:3, at most
+# 182 um high) in one row along the north edge, rows for the top's fail-vector
+# port buffers above them, and the 56 um summary strip below, give at most
+# 242 um of height; at 566 um of width that is about 137,000 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 137000

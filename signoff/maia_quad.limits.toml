@@ -35,3 +35,10 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "bench_vector_interval_cycles"
 max = 2.0
+
+# Outline: about 2:3 at 52% starting utilization. Synthesized cells plus the
+# five macros (about 10,900 um2) at 52% give about 21,000 um2 of core; the die
+# adds two rows at each edge.
+[[goal]]
+figure = "die_area_um2"
+max = 22000

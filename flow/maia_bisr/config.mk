@@ -49,6 +49,7 @@ export BLOCK_ASPECT     = 2.4
 export PARTITION_GAP    = 10.0
 export PARTITION_END    = 30.0
 export STRIP_HEIGHT     = 55.0
+export NORTH_STRIP      = 4.32
 export MACRO_HALO       = 1.0
 export TAP_DISTANCE     = 25
 

@@ -10,8 +10,13 @@ proc load_corners {odb} {
         read_liberty -corner $corner $lib
       }
     }
-    # The macros have one view, read for both corners
+    # The macros have one view, read for both corners. The partition has a
+    # view for each corner, and its slow view at the fast corner hid 35 hold
+    # misses from the repair.
     foreach lib $::env(ADDITIONAL_LIBS) {
+      if {$corner eq "fast"} {
+        regsub {_slow\.lib$} $lib _fast.lib lib
+      }
       read_liberty -corner $corner $lib
     }
   }

@@ -11,15 +11,27 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # chains scan_out[0] and scan_out[2].
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 
-# At the top, a port that lies on a partition's own pin (the fail-vector
-# ports on the north edge) keeps its straight connection, because the
-# partition buffers the pin inside. A port buffer there could only be placed
-# beyond the partition and would cross it, where no track is free below M7.
-# The net is kept from repair for the same reason: hold repair put delay
-# cells on two of them for 2 ps of margin, in the channels between partitions.
+# At the top, each fail-vector port meets its buffer in the north strip,
+# straight above the partition pin that it serves, in the committed pin
+# order. The strip's placement blockage is lifted for them.
 if {[info exists ::env(QUAD_VIEWS)]} {
-  set reach [dbu 2.0]
-  set unbuffered 0
+  set strip_bottom 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "maia_quad"} {
+      set strip_bottom [expr {max($strip_bottom, [[$inst getBBox] yMax])}]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {[[$blockage getBBox] yMin] >= $strip_bottom} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+  set row_height [dbu 0.27]
+  set site_width [dbu 0.054]
+  set core_top [[$block getCoreArea] yMax]
+  set strip_rows [expr {($core_top - $strip_bottom) / $row_height}]
+  set buffer_y [expr {$strip_bottom + ($strip_rows / 2) * $row_height}]
+  set placed 0
   foreach bterm [$block getBTerms] {
     set port_net [$bterm getNet]
     set iterms [$port_net getITerms]
@@ -30,9 +42,7 @@ if {[info exists ::env(QUAD_VIEWS)]} {
     if {![string match BUF* [[$buffer getMaster] getName]]} {
       continue
     }
-    set input [$buffer findITerm A]
-    set output [$buffer findITerm Y]
-    set inner_net [expr {[$bterm getIoType] eq "INPUT" ? [$output getNet] : [$input getNet]}]
+    set inner_net [expr {[$bterm getIoType] eq "INPUT" ? [[$buffer findITerm Y] getNet] : [[$buffer findITerm A] getNet]}]
     set inner {}
     foreach iterm [$inner_net getITerms] {
       if {[$iterm getInst] ne $buffer} {
@@ -44,17 +54,16 @@ if {[info exists ::env(QUAD_VIEWS)]} {
     }
     set port_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
     set pin_box [[lindex $inner 0] getBBox]
-    if {abs([$pin_box xMin] - [$port_box xMin]) > $reach || abs([$pin_box yMin] - [$port_box yMin]) > $reach} {
+    if {[$port_box yMin] < $core_top || abs([$pin_box xMin] - [$port_box xMin]) > [dbu 2.0]} {
       continue
     }
-    [lindex $inner 0] disconnect
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $inner_net
-    [lindex $inner 0] connect $port_net
-    $port_net setDoNotTouch 1
-    incr unbuffered
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set x [expr {(($pin_x - [[$buffer getMaster] getWidth] / 2) / $site_width) * $site_width}]
+    $buffer setLocation $x $buffer_y
+    $buffer setPlacementStatus PLACED
+    incr placed
   }
-  puts "cts: $unbuffered ports left on their partition pins"
+  puts "cts: $placed fail-vector port buffers in the north strip at [microns $buffer_y] um"
 }
 
 # Scan enable tree

@@ -123,29 +123,79 @@ sta::redirect_file_begin $out/annotation.rpt
 report_parasitic_annotation -report_unannotated
 sta::redirect_file_end
 
-# The clock tree's dummy loads drive no net and have nothing to annotate
-proc loaded {driver} {
-  set pin [get_pins -quiet $driver]
-  if {$pin eq ""} {
-    return 1
+# Loads over every level: leaf inputs and top-level outputs
+proc top_net {pin} {
+  if {[$pin is_top_level_port]} {
+    return [[$pin term] net]
   }
-  set net [$pin net]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-  return [expr {[llength $loads] + [llength [get_ports -quiet -of_objects $net]] > 0}]
+  return [$pin net]
 }
 
-# Each driver line is followed by its missing loads, if any
-proc judge_driver {section driver missing} {
-  if {$section eq "unannotated" && [judged [list $driver]] && [loaded $driver]} {
-    incr ::unannotated
-    result unannotated $driver
+proc load_count {driver net} {
+  set count 0
+  set pins [$net connected_pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {$pin eq $driver} {
+      continue
+    }
+    set direction [get_property $pin direction]
+    if {[$pin is_top_level_port]} {
+      if {$direction in {output bidirect tristate}} {
+        incr count
+      }
+    } elseif {[$pin is_leaf] && $direction in {input bidirect}} {
+      incr count
+    }
   }
-  if {$section eq "partially" && [judged [concat [list $driver] $missing]]} {
+  $pins finish
+  return $count
+}
+
+# Top-level pins and ports of the net that a top port of the driver or of its
+# missing loads is on, for the check of ports that abut a partition pin
+proc top_connections {names} {
+  foreach name $names {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || ![$pin is_top_level_port]} {
+      continue
+    }
+    set net [top_net $pin]
+    if {$net eq "NULL"} {
+      return [list "" ""]
+    }
+    set connections [concat [lmap pin [get_pins -quiet -of_objects $net] {get_full_name $pin}] \
+      [lmap port [get_ports -quiet -of_objects $net] {get_full_name $port}]]
+    return [list [get_full_name $net] [join [lsort $connections] " "]]
+  }
+  return [list "" ""]
+}
+
+# Each driver line is followed by its missing loads, if any. A driver of no
+# load, such as a dummy clock load or an unread register port, is listed
+# apart and has nothing to annotate.
+proc judge_driver {section driver missing} {
+  if {![judged [concat [list $driver] $missing]]} {
+    return
+  }
+  set pin [sta::find_pin $driver]
+  if {$pin eq "NULL"} {
+    result unparsed annotation.rpt "driver $driver not found"
+    return
+  }
+  set net [top_net $pin]
+  if {$section eq "unannotated"} {
+    if {$net eq "NULL"} {
+      result unloaded $driver "no net"
+    } elseif {[load_count $pin $net] == 0} {
+      result unloaded $driver "no load"
+    } else {
+      incr ::unannotated
+      result unannotated $driver
+    }
+  } else {
     incr ::partial
-    result partial $driver {*}[lrange $missing 0 4]
+    result partial $driver {*}[top_connections [concat [list $driver] $missing]] {*}$missing
   }
 }
 

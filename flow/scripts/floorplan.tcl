@@ -156,7 +156,8 @@ if {$design eq "maia_quad"} {
   set gap $::env(PARTITION_GAP)
   set row_width [expr {4 * $quad_width + 3 * $gap}]
 
-  set height [expr {$quad_height + $::env(STRIP_HEIGHT)}]
+  set north_strip $::env(NORTH_STRIP)
+  set height [expr {$quad_height + $::env(STRIP_HEIGHT) + $north_strip}]
   set width [expr {max($height * $::env(BLOCK_ASPECT), $row_width + 2 * $::env(PARTITION_END))}]
   set width [expr {ceil($width / $site_width) * $site_width}]
   set height [expr {ceil($height / (2 * $row_height)) * 2 * $row_height}]
@@ -164,14 +165,20 @@ if {$design eq "maia_quad"} {
   puts [format "floorplan: core %.3f x %.3f um, partition %.3f x %.3f um, ends %.2f um" \
     $width $height $quad_width $quad_height $end]
 
-  # The rows start two rows above the south edge: the VSS rail of a row on
-  # the die edge gets no via stack, and 30 cells on it were left unconnected.
+  # The rows stop two rows short of the south and north edges: the VSS rail
+  # of a row on the die edge gets no via stack, and 30 cells on it were left
+  # unconnected.
   initialize_floorplan -site asap7sc7p5t -die_area "0 0 $width $height" \
-    -core_area "0 [expr {2 * $row_height}] $width $height"
+    -core_area "0 [expr {2 * $row_height}] $width [expr {$height - 2 * $row_height}]"
   source $platform_dir/openRoad/make_tracks.tcl
 
-  # Quadrant 0 at the west, flush with the north edge
-  set quad_y [expr {$height - $quad_height}]
+  # Quadrant 0 at the west. Above the partitions a strip of rows holds the
+  # fail-vector port buffers, and nothing else is placed there.
+  set quad_y [expr {$height - $north_strip - $quad_height}]
+  # A soft blockage keeps global placement out, while the taps and end caps
+  # that the rows get stay legal in it.
+  set strip_blockage [odb::dbBlockage_create $block 0 [dbu [expr {$quad_y + $quad_height}]] [dbu $width] [dbu $height]]
+  $strip_blockage setSoft
   set quadrant 0
   foreach inst $partitions {
     set quad_x($quadrant) [snap [expr {$end + $quadrant * ($quad_width + $gap)}] $site_width]

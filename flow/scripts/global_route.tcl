@@ -17,8 +17,9 @@ read_constraints
 report_stage 9_route_only
 
 # Repair on routed parasitics. The slew margin keeps the extracted slew
-# under the 320 ps limit (u_settings.set_q[17]/D read 320.9 without it).
-repair_design -slew_margin 5
+# under the 320 ps limit: at 5% the partition's extracted slew still reached
+# 439 ps at an output buffer's input and the top's 347 ps (R09, R10).
+repair_design -slew_margin 20
 global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
 detailed_placement
@@ -28,7 +29,9 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -max_passes 20 -verbose
 set hold_cells [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
 unset_dont_use $hold_cells
-set hold_margin 8
+# The top repairs to 15 ps, above the 12 ps by which flat timing read the
+# paths from the partitions worse than their views (R09).
+set hold_margin [expr {$design eq "maia_bisr" ? 15 : 8}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -verbose
 source $::env(FLOW_SCRIPTS)/hold_mend.tcl
 set_dont_use $hold_cells

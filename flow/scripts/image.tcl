@@ -1,31 +1,92 @@
-source $::env(FLOW_SCRIPTS)/setup.tcl
+# Placement picture, drawn by the KLayout module from a shape list of the
+# database. The GUI of this build cannot write images offscreen.
 
-# The GUI of this build cannot write images offscreen, so the picture is
-# drawn by the KLayout module from a DEF of the placed database.
-read_db 6_detail_place.odb
-write_def 6_detail_place.def
-
-set lefs [list $platform_dir/lef/asap7_tech_1x_201209.lef]
-foreach vt $::env(ASAP7_USE_VT) {
-  lappend lefs $platform_dir/lef/asap7sc7p5t_28_[vt_tag $vt]_1x_220121a.lef
+if {![info exists stage]} {
+  set stage 6_detail_place
 }
-lappend lefs {*}$::env(ADDITIONAL_LEFS)
+read_db $stage.odb
+set block [ord::get_db_block]
+set shapes [open $stage.shapes w]
 
-set die [[ord::get_db_block] getDieArea]
-set width 800
-set height [expr {round($width * double([$die dy]) / [$die dx])}]
+proc rect {box} {
+  return "[$box xMin]\t[$box yMin]\t[$box xMax]\t[$box yMax]"
+}
 
-set script [open image.py w]
-puts $script "import klayout.db as db
-import klayout.lay as lay
-options = db.LoadLayoutOptions()
-options.lefdef_config.lef_files = \[[join [lmap lef $lefs {string cat \" $lef \"}] ,]\]
-options.lefdef_config.read_lef_with_def = False
-view = lay.LayoutView()
-view.load_layout('6_detail_place.def', options, True)
-view.max_hier()
-view.zoom_fit()
-view.save_image('6_detail_place.png', $width, $height)"
-close $script
-exec $::env(PYTHON_EXE) image.py
-file delete 6_detail_place.def
+puts $shapes "design\t[$block getName]\t[$block getDefUnits]"
+puts $shapes "die\t[rect [$block getDieArea]]"
+puts $shapes "core\t[rect [$block getCoreArea]]"
+
+# Cells and blocks, without fillers and taps
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set kind [expr {[string match fakeram* [$master getName]] ? "macro" : "partition"}]
+    puts $shapes "block\t[$inst getName]\t[$master getName]\t$kind\t[rect [$inst getBBox]]"
+  } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    puts $shapes "inst\t[$inst getId]\t[$inst getName]\t[rect [$inst getBBox]]"
+  }
+}
+
+# Connections, for the unit of unnamed logic. Clock, scan enable and other
+# wide nets would join every unit, so they are left out.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] < 2 || [llength $iterms] > 24} {
+    continue
+  }
+  puts $shapes "net\t[join [lmap iterm $iterms {[$iterm getInst] getId}] \t]"
+}
+
+# Routing
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set paths [odb::dbWirePathItr]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia]} {
+        puts $shapes "wire\t[[$shape getTechLayer] getName]\t[rect $shape]"
+      }
+    }
+  }
+}
+
+# Supply straps of the bump grid
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] in {M7 M8 M9}} {
+        puts $shapes "strap\t[[$box getTechLayer] getName]\t[rect $box]"
+      }
+    }
+  }
+}
+
+# Regions and placement blockages
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    puts $shapes "region\t[$region getName]\t[rect $box]"
+  }
+}
+foreach blockage [$block getBlockages] {
+  puts $shapes "blockage\t[expr {[$blockage isSoft] ? "soft" : "hard"}]\t[rect [$blockage getBBox]]"
+}
+close $shapes
+
+puts [exec $::env(PYTHON_EXE) $::env(FLOW_SCRIPTS)/layout_picture.py $stage.shapes $stage.png 2>@1]
+file delete $stage.shapes

@@ -5,20 +5,16 @@
 # (the mean arrival that the partition's final stage wrote for each corner).
 # The tree builder already delays the top's tree by the insertion delay in
 # the partition's Liberty view. What is left between the two sides of the
-# boundary is made up here with a chain of buffers after the top's clock mux
-# where the top is early.
-#
-# Where the top is late (92 ps at SS, since the view's longest insertion path
-# is 385 ps and the port registers see 297 ps), the partitions are left as
-# they are. Their fail-vector inputs come straight from the ports, and with
-# the partitions delayed to match at SS these missed hold by 62 ps at FF,
-# where the top's tree is relatively faster.
+# boundary is made up here with chains of buffers at the clock muxes.
 #
 # The register port's inputs are timed on reg_clk into core registers, and
-# keep their hold check. With the core tree delayed by a partition's
-# latency, the reg_clk tree gets a chain as well, so that both trees arrive
-# together and the port's hold needs no delay cells that its 1 ns crossing
-# budget has no room for.
+# keep their hold check. With the core tree behind the partitions' latency,
+# reg_clk gets a chain as well, on the mux's functional input, so that in
+# func both trees arrive together. In the test modes the core, the register
+# domain and quadrant 0 all run on shift_ph0, which reaches their muxes by
+# wires of different length. Chains on the muxes' test inputs align them
+# there: R09 had the reg_clk chain after the mux, which delayed the register
+# domain in the test modes too and missed hold by 383 ps.
 
 source $::env(FLOW_SCRIPTS)/port_registers.tcl
 
@@ -96,18 +92,24 @@ proc set_chain_length {name length} {
   estimate_parasitics -placement
 }
 
-# Lengthen the chain until the measured shortfall is under half a stage
-proc balance {name mux short_command} {
+# Lengthen the chain until the measured shortfall is under half a stage. The
+# chain goes after the mux's output or, given a pin, ahead of that input.
+proc balance {name mux short_command {input ""}} {
   global chain_loads chain_buffers chain_root chain_location
   set inst [sta::sta_to_db_inst [get_cells -hierarchical $mux]]
-  set chain_root($name) [[$inst findITerm Y] getNet]
   set chain_location($name) [$inst getLocation]
   set chain_buffers($name) {}
-  set chain_loads($name) {}
-  foreach iterm [$chain_root($name) getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend chain_loads($name) $iterm
+  if {$input eq ""} {
+    set chain_root($name) [[$inst findITerm Y] getNet]
+    set chain_loads($name) {}
+    foreach iterm [$chain_root($name) getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend chain_loads($name) $iterm
+      }
     }
+  } else {
+    set chain_root($name) [[$inst findITerm $input] getNet]
+    set chain_loads($name) [list [$inst findITerm $input]]
   }
 
   set length 0
@@ -130,5 +132,181 @@ proc balance {name mux short_command} {
   puts [format "clock balance: %s, %d buffers, %.1f ps short" $name $length [{*}$short_command]]
 }
 
+# Test-mode arrival of shift_ph0 at clock pins. With test_mode held high the
+# phase generator's output is data from registers on clk, so its arrival is
+# read at each pin against the same launch.
+proc test_arrival {pins} {
+  set_case_analysis 1 [get_ports test_mode]
+  set total 0.0
+  foreach pin $pins {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      unset_case_analysis [get_ports test_mode]
+      error "clock balance: no test-mode arrival at $pin"
+    }
+    set total [expr {$total + $arrival}]
+  }
+  unset_case_analysis [get_ports test_mode]
+  return [expr {$total / [llength $pins]}]
+}
+
+proc clock_pins {clock} {
+  set pins {}
+  foreach name [dict keys [register_clock_arrivals slow $clock]] {
+    if {![string match *u_phase_gen* $name]} {
+      lappend pins $name/CLK
+    }
+  }
+  return $pins
+}
+
+proc test_core_short {} {
+  set quadrant [expr {[test_arrival u_quad0/clk] + $::partition_latency}]
+  return [expr {$quadrant - [test_arrival $::core_pins]}]
+}
+
+proc test_register_port_short {} {
+  return [expr {[test_arrival $::core_pins] - [test_arrival $::register_pins]}]
+}
+
+# Where the core is late, the tree builder's delay buffers between the clock
+# port and the core's mux come out one at a time. It matched the core to the
+# longest insertion path of the partition's view (385 ps at SS), while the
+# partition's port registers see its mean (297 ps), so the core came 127 ps
+# late at SS and needed 10% of its area in hold buffers for the paths from
+# the partitions (R10 trial).
+proc trim_ahead {iterm short_command label} {
+  set start $iterm
+  set removed 0
+  for {set pass 1} {$pass <= 40} {incr pass} {
+    set short [{*}$short_command]
+    if {$short > -15.0} {
+      break
+    }
+
+    # Nearest delay buffer upstream with one load
+    set candidate ""
+    set iterm $start
+    for {set level 0} {$level < 64} {incr level} {
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set upstream [$driver getInst]
+      if {![string match BUF* [[$upstream getMaster] getName]]} {
+        break
+      }
+      set loads 0
+      foreach load [[$driver getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          incr loads
+        }
+      }
+      if {[string match delaybuf* [$upstream getName]] && $loads == 1} {
+        set candidate $upstream
+        break
+      }
+      set iterm [$upstream findITerm A]
+    }
+    if {$candidate eq ""} {
+      break
+    }
+    set input_net [[$candidate findITerm A] getNet]
+    set output_net [[$candidate findITerm Y] getNet]
+    set loads {}
+    foreach load [$output_net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads $load
+      }
+    }
+    odb::dbInst_destroy $candidate
+    foreach load $loads {
+      $load connect $input_net
+    }
+    odb::dbNet_destroy $output_net
+    estimate_parasitics -placement
+    incr removed
+  }
+  puts [format "clock balance: %d delay buffers removed ahead of %s, %.1f ps short" $removed $label [{*}$short_command]]
+}
+
+# Func: the core against the partitions, reg_clk against the core
+set top_mux [sta::sta_to_db_inst [get_cells -hierarchical *u_top_mux.u_mux]]
+trim_ahead [$top_mux findITerm A1] partition_short "the core's mux"
 balance core *u_top_mux.u_mux partition_short
-balance register_port *u_reg_mux.u_mux register_port_short
+balance register_port *u_reg_mux.u_mux register_port_short A1
+
+# Test modes: the core against quadrant 0, the register domain against the core
+set core_pins [clock_pins clk]
+set register_pins [clock_pins reg_clk]
+balance core_test *u_top_mux.u_mux test_core_short B1
+balance register_port_test *u_reg_mux.u_mux test_register_port_short B1
+
+# Port registers that the tree builder delayed towards a partition's
+# insertion delay (the partitions' reset registers behind their clock muxes)
+# came 87 ps after the other port registers once the core's delay buffers
+# were out (R10 trial). Each such register loses as many delay buffers ahead
+# of it as bring it to the mean of the port registers, at 21 ps a buffer.
+proc remove_delay_ahead {iterm count} {
+  set removed 0
+  while {$removed < $count} {
+    set candidate ""
+    set pin $iterm
+    for {set level 0} {$level < 64} {incr level} {
+      set driver [[$pin getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set upstream [$driver getInst]
+      set loads 0
+      foreach load [[$driver getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          incr loads
+        }
+      }
+      if {[string match delaybuf* [$upstream getName]] && $loads == 1} {
+        set candidate $upstream
+        break
+      }
+      set pin [$upstream findITerm A]
+    }
+    if {$candidate eq ""} {
+      break
+    }
+    set input_net [[$candidate findITerm A] getNet]
+    set output_net [[$candidate findITerm Y] getNet]
+    set loads {}
+    foreach load [$output_net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads $load
+      }
+    }
+    odb::dbInst_destroy $candidate
+    foreach load $loads {
+      $load connect $input_net
+    }
+    odb::dbNet_destroy $output_net
+    incr removed
+  }
+  return $removed
+}
+
+set port_names [port_registers]
+set arrivals [register_clock_arrivals slow clk]
+set port_arrivals {}
+foreach name $port_names {
+  if {[dict exists $arrivals $name]} {
+    dict set port_arrivals $name [dict get $arrivals $name]
+  }
+}
+set port_mean [mean_of $port_arrivals]
+dict for {name arrival} $port_arrivals {
+  set count [expr {round(($arrival - $port_mean) / 21.0)}]
+  if {$arrival > $port_mean + 25.0} {
+    set clock_pin [[sta::sta_to_db_inst [get_cells $name]] findITerm CLK]
+    set removed [remove_delay_ahead $clock_pin $count]
+    puts [format "clock balance: %s %.1f ps after the port registers' mean, %d delay buffers removed ahead of it" \
+      $name [expr {$arrival - $port_mean}] $removed]
+  }
+}
+estimate_parasitics -placement

@@ -41,6 +41,15 @@ if {$design eq "maia_quad"} {
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.5
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {5.0 - 0.544}] -pitch 10.0 -offset 2.5
   add_pdn_stripe -grid core -layer M8 -width $bump_strap -spacing $bump_spacing -pitch $bump_pitch -offset $bump_offset
+
+  # The summary strip holds the record buffer and the summary macros, and
+  # its far corners lay 25 um from an M8 strap of each rail. A pair of
+  # narrower straps 12.5 um above the core's edge and another 25 um above
+  # that halve the distance. Only the bump straps carry bumps.
+  set strip_strap 1.2
+  set strip_pair [expr {2 * $strip_strap + 0.8}]
+  add_pdn_stripe -grid core -layer M8 -width $strip_strap -spacing 0.8 -pitch [expr {$bump_pitch / 2}] \
+    -number_of_straps 2 -offset [expr {$bump_pitch / 4 - $strip_pair / 2}]
   add_pdn_stripe -grid core -layer M9 -width $bump_strap -spacing $bump_spacing -pitch $bump_pitch -offset $bump_offset
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
@@ -61,5 +70,9 @@ if {$design eq "maia_quad"} {
 }
 
 pdngen
+
+if {$design eq "maia_bisr"} {
+  source $::env(FLOW_SCRIPTS)/pdn_strip.tcl
+}
 
 write_db 3_pdn.odb

@@ -28,6 +28,7 @@ proc read_libs {corner} {
     }
   }
   foreach lib $::env(ADDITIONAL_LIBS) {
+    regsub {_slow\.lib$} $lib _[dict get {SS slow TT typical FF fast} $corner].lib lib
     read_liberty $lib
   }
 }

@@ -45,3 +45,34 @@ def test_missing_database_fails(tmp_path):
     result = run_check(tmp_path, config)
     assert result.returncode != 0
     assert "cannot check: database" in result.stdout
+
+
+
+def strip_errors(supply):
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import check_floorplan
+    partitions = [(f"u_quad{q}", "maia_quad", "R0", (30.0 + 130 * q, 55.0, 149.0 + 130 * q, 233.28))
+                  for q in range(4)]
+    facts = {"die": (0.0, 0.0, 570.0, 237.6), "macro": partitions,
+             "pin": [("fv0_bits[19]", "SIGNAL", "M5", (57.66, 237.516, 57.684, 237.6))],
+             "supply": [("VDD", "M7", (55.0, 0.54, 55.544, 237.06))] + supply}
+    errors = []
+    check_floorplan.check_strip(facts, errors)
+    return errors
+
+
+def test_clear_strip_passes():
+    errors = strip_errors([("VDD", "M5", (57.60, 0.54, 57.72, 233.28)),
+                           ("VSS", "M6", (55.2, 235.0, 55.3, 235.032))])
+    assert errors == []
+
+
+def test_strap_across_pin_fails():
+    errors = strip_errors([("VDD", "M5", (57.60, 0.54, 57.72, 237.06))])
+    assert any("reach into the north strip" in error for error in errors), errors
+    assert any("fv0_bits[19] and VDD on M5" in error for error in errors), errors
+
+
+def test_stack_pad_on_pin_track_fails():
+    errors = strip_errors([("VSS", "M6", (57.62, 235.0, 57.72, 235.032))])
+    assert any("meet a supply strap" in error for error in errors), errors
