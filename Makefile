@@ -90,8 +90,8 @@ flat-timing:
 # Static IR of both levels together at 1.25 times the power of each
 # workload, with IR maps
 ir-drop: route-quad route-bisr
-	timeout 2400 $(PYTHON) scripts/ir_drop.py --workload func --top-spef $(BUILD)/maia_bisr/11_final_slow.spef --quad-spef $(BUILD)/maia_quad/11_final_slow.spef
-	timeout 2400 $(PYTHON) scripts/ir_drop.py --workload shift --top-spef $(BUILD)/maia_bisr/11_final_slow.spef --quad-spef $(BUILD)/maia_quad/11_final_slow.spef
+	timeout 3600 $(PYTHON) scripts/ir_drop.py --workload func --top-spef $(BUILD)/maia_bisr/11_final_slow.spef --quad-spef $(BUILD)/maia_quad/11_final_slow.spef
+	timeout 3600 $(PYTHON) scripts/ir_drop.py --workload shift --top-spef $(BUILD)/maia_bisr/11_final_slow.spef --quad-spef $(BUILD)/maia_quad/11_final_slow.spef
 
 # Bump points of the top for sign-off's IR, from the grid (generated file)
 bumps: pdn-bisr

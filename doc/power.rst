@@ -31,15 +31,12 @@ Supply grid
 
 Each rail's bumps sit where its own M9 and M8 straps cross, so they form a
 50 um grid per rail with VSS 25 um from VDD in x and in y. On the current grid
-the first VSS bump is at (24.2, 24.2) um and the first VDD bump at
-(49.2, 49.2) um, which gives 55 VSS and 44 VDD bumps on the 565.9 x 233.3 um
-die. In the database the VSS straps sit at the offset and VDD 25 um further
-on, so VDD is not at (25, 25) um as the grid script's comment says.
-``scripts/gen_bumps.py`` therefore reads the strap centres from the database,
+the first VSS bump is at (24.2, 24.74) um and the first VDD bump at
+(49.2, 49.74) um, which gives 55 VSS and 44 VDD bumps on the 565.9 x 233.3 um
+die. ``scripts/gen_bumps.py`` reads the strap centres from the database,
 checks the 50 um pitch and the half-pitch offset, and writes the points to
 ``signoff/maia_bisr.power.toml`` as ``[power] sources``, which the top's
-sign-off configuration includes. Rerun it
-whenever the grid changes::
+sign-off configuration includes. Rerun it whenever the grid changes::
 
     python3 scripts/gen_bumps.py --odb build/flow/maia_bisr/3_pdn.odb
 
@@ -50,9 +47,9 @@ The requirement is at most 3% static drop per rail at 1.25 times the power of
 each workload, at the corner where the power is computed. We compute power at
 SS, so the supply is 0.63 V and the limit is 18.9 mV for the top's drop plus
 the partition's own drop. The sign-off tool's ir check is a different measure
-(the workload's average power against 1.9% at the top and 0.5% in the
-partition, as the specification's budget table splits it), and it does not
-replace this one.
+(the workload's average power at 0.7 V against 1.9% at the top and 0.5% in
+the partition, as the specification's budget table splits it), and it does
+not replace this one.
 
 Workloads
 ---------
@@ -64,9 +61,9 @@ Workloads
      - activity
      - macros
    * - ``func``
-     - toggle rates of the overlap window of the bench run ``+test=workload``,
-       where all four quadrants accumulate at 50% fail density while the
-       allocator searches (2,158 to 3,617 ns, 1,459 cycles at 1 GHz)
+     - the overlap window of the bench run ``+test=workload``, where all four
+       quadrants accumulate at 50% fail density while the allocator searches
+       (2,158 to 3,617 ns, 1,459 cycles at 1 GHz)
      - 4 mW per 256x128 macro, 2 mW per smaller macro
    * - ``shift``
      - every scan flop output and scan input toggles in half of the 100 MHz
@@ -74,47 +71,106 @@ Workloads
        ``q`` on ``shift_ph<q>``
      - a tenth of the ``func`` figure, or Liberty's figure if that is higher
 
-The window of ``func`` comes from an RTL run, since a gate-level run of both
-final netlists did not fit (Verilator was still elaborating after 28 minutes,
-at 5.5 GB). We set each RTL register bit's toggle rate on the netlist flop that
-carries its name (4,606 of the partition's 4,744 flops) and on the drivers of
-nets that keep an RTL name, and OpenSTA propagates the rest. The ``func``
-figures are therefore an estimate. Static analysis uses average current, so the
-stagger of the four phases does not change the ``shift`` result, but each
-quadrant's flops are timed on their own phase clock.
+The window of ``func`` comes from an RTL run of the whole block. The
+partition's activity then comes from a gate-level run of its routed netlist
+alone: Icarus replays each quadrant's inputs, as the RTL run drove them from
+reset on, on ``11_final.v`` with the platform's cell models, and the toggles of
+every net in the window go onto the net's driver. Each quadrant's outputs must
+toggle exactly as often as in the RTL run (scan_out aside, which the RTL ties
+off), and they do for all 84 functional output bits of every quadrant. A
+gate-level run of both final netlists together did not fit (Verilator was still
+elaborating after 28 minutes, at 5.5 GB), so the top keeps the earlier method:
+each RTL register bit's rate on the netlist flop that carries its name and on
+the drivers of nets that keep an RTL name, with OpenSTA propagating the rest.
+The top's own cells draw only 3.2 mW of the block's 122 mW at 1x, so what is
+left of the estimate is a small part of the power, though one that sits in the
+south strip. Static analysis uses average current, so the stagger of the four
+phases does not change the ``shift`` result, but each quadrant's flops are
+timed on their own phase clock.
+
+.. list-table:: Partition power at 1x ``func``, quadrant 0
+   :header-rows: 1
+
+   * - activity
+     - cells (mW)
+     - macros (mW)
+     - total (mW)
+   * - RTL names on the netlist (4,606 of 4,744 flops, 2,488 named nets)
+     - 8.59
+     - 20.00
+     - 28.59
+   * - gate-level run of the routed netlist (every net)
+     - 7.28
+     - 20.00
+     - 27.28
+
+The RTL method overestimates the combinational logic, because OpenSTA
+propagates activity through it without the correlation that the real signals
+have. The RTL figure is from the partition of R09, the gate-level one from the
+partition that was routed again after it.
 
 Cell power comes from OpenSTA with the SS libraries, the level's SDC and its
 extracted parasitics where they exist (placement estimates otherwise). Every
 instance then gets 1.25 times its power, and at the top each ``maia_quad``
 instance gets 1.25 times its own quadrant's total.
 
+The partition's Liberty abstract gives its ``clk`` pin 1,187.97 fF, the whole
+clock tree inside, while the partition's own ``clk`` net carries 3.28 fF
+(2.08 fF of wire and the input of the one BUFx6f it drives). That switching is
+done by the partition's clock buffers and is in the partition's power already.
+Read as it is, the abstract charged the top's four ``u_quadN_mux`` clock
+drivers (BUFx12) with 0.18 mW each at 1x instead of 6.3 uW, and put 13 to
+23 mV on the top row of the south strip. The partition's power run therefore
+measures the load on each of its clock ports (``report_net``), and the top's
+power run reads a copy of the abstract with that load on the clock pins.
+
 Analysis
 --------
 
 OpenROAD's PSM solves each rail of each level. The platform gives M8 and M9 no
-resistance, which stops PSM (PSM-0021), so we set 8.4e-3 and 8.9e-3 kohm/um at
-minimum width (0.336 and 0.356 ohm per square) from the extraction rules. The
-sign-off tool takes 0.4 ohm per square for M9, about 12% more. M9 carries
-little current here, since every crossing of a rail's M9 and M8 straps has a
-bump. The top is fed at its bumps, and each partition's current enters the top
-at its supply pins. The partition is fed at its own pins, with the power of the
-quadrant that draws the most.
+resistance, which stops PSM (PSM-0021), so we set 0.336 and 0.356 ohm per
+square from the extraction rules. The sign-off tool takes 0.401 ohm per square
+for both. The top is fed at its bumps, and each partition's current enters the
+top at its supply pins. The partition is fed at its own pins, with the power of
+the quadrant that draws the most.
 
-PSM's solution is not flat when every instance draws nothing. On the thin M1
-and M2 rails it shows up to 66 mV at the top and 28 mV in the partition with no
-load at all, which can only be the solver's own error. The solve is linear in
-the load (the drops of the macros alone and of the other cells alone added up
-to the drop of both within 0.1 mV), so we solve each rail once without load and
-subtract that solution node by node. The report gives the worst no-load error
-that was taken off.
+No Liberty is read in the grid session. PSM takes OpenSTA's own power for
+every instance whose cell has a Liberty view and ignores
+``set_pdnsim_inst_power`` on it. The earlier script read one SS library
+(INVBUF RVT) to set the units of ``set_layer_rc``, so all RVT inverters and
+buffers (3,999 cells in the partition) drew their default-activity power in
+every solve, the "no-load" one included. With every instance set to 1 nW, the
+partition's SPICE deck (``write_pg_spice``) still lists
+
+::
+
+  * Sink for hold3104/VDD
+  I301348 ITermNode_M1_69903_4590 0 DC 1.765e-05
+
+and 336,751 sinks of 95.96 mA in all instead of 0.53 mA, while PSM's report
+shows the 0.34 mW that was set. That hidden 60 mW load is what the no-load
+solution showed (65 mV in the partition, 108 mV at the top, in pockets of hold
+and output buffers), and what the script then subtracted. The subtraction
+removed it again, because it was the same in both solves, but those cells' own
+figures were never applied. Without the library the resistive network is the
+same (787,402 resistors) and the no-load solve gives
+
+::
+
+  Worstcase IR drop: 6.97e-10 V   (partition VDD)
+  Worstcase IR drop: 1.85e-08 V   (top VDD)
+
+Each rail is still solved once without load, now as a check: every node must
+stay within 0.1 mV of its supply, and a rail that does not is reported as not
+computed (exit code 2). On the voltage files of R09 the check reports
+"no-load solution is off by 107.927 mV at output3527 (25.7, 0.8) um".
 
 PSM joins a macro's supply pin to the grid at the centre of each pin shape. The
 partition's M6 pins run across its whole width and the RAMs' M4 pins across
-theirs, so a block's whole current would enter the grid on its centre line. On
-the placed top that put 18 to 21 mV at three of the partitions' pins in
-``func``. The analysis therefore adds short pieces of every block pin each 2 um,
-in its own session and not in the database, so that the current enters along
-the whole pin as the block's own grid delivers it. The top then treats each
+theirs, so a block's whole current would enter the grid on its centre line.
+The analysis therefore adds short pieces of every block pin each 2 um, in its
+own session and not in the database, so that the current enters along the
+whole pin as the block's own grid delivers it. The top then treats each
 partition as a conductor that joins all of its pins, and the partition is
 analysed with ideal supplies at those pins, which is the usual split between
 levels.
@@ -126,11 +182,12 @@ it is the part of the top's drop that really adds to the partition's.
 Results
 -------
 
-These figures are from the placed top (no clock tree or routing yet, so its
-parasitics are placement estimates) and the routed partition with its
-slow-corner SPEF.
+The figures are from the routed top of R09 (``11_final.odb`` of 14:31) and the
+partition routed after it (``11_final.odb`` of 18:05), both with their
+slow-corner SPEF, copied aside so that later flow runs could not change them
+during the analysis.
 
-.. list-table::
+.. list-table:: Static IR at 1.25 times each workload
    :header-rows: 1
 
    * - workload
@@ -141,42 +198,145 @@ slow-corner SPEF.
      - verdict
    * - ``func``
      - VDD
-     - 13.00
-     - 3.63
-     - 16.63 mV, 2.64%
+     - 15.04
+     - 3.75
+     - 18.79 mV, 2.98%
      - within 3%
    * - ``func``
      - VSS
-     - not computed
-     - 2.06
-     - not computed
-     - fails
+     - 7.50
+     - 2.03
+     - 9.53 mV, 1.51%
+     - within 3%
    * - ``shift``
      - VDD
-     - 4.38
+     - 6.50
      - 0.61
-     - 4.99 mV, 0.79%
+     - 7.11 mV, 1.13%
      - within 3%
    * - ``shift``
      - VSS
-     - not computed
-     - 0.61
-     - not computed
-     - fails
+     - 3.07
+     - 0.62
+     - 3.69 mV, 0.59%
+     - within 3%
 
-At 1.25 times ``func`` the block draws 156.6 mW. Each partition draws 35.7 mW,
-of which 25 mW is its five macros, and the top's own cells draw 1.3 mW beside
-12.5 mW in its macros. At 1.25 times ``shift`` the block draws 32.5 mW.
+At 1.25 times ``func`` the block draws 152.8 mW, of which 136.4 mW are the
+four partitions (27.3 mW each at 1x, 20 mW of it in the five macros) and
+12.5 mW the top's macros. At 1.25 times ``shift`` it draws 34.8 mW. R09 gave
+``shift`` 9.06 mV on both rails; its top figure too was set by the partition
+clock drivers.
 
-The top's worst ``func`` drop is at the record buffer's RAM at the bottom of
-the south strip. The first VDD M8 strap is at y = 49.2 um, so the strip's VDD
-current below it climbs the M7 straps. At the partitions' pins the top drops
-3.1 to 4.9 mV, so the drop that really adds to a partition's is about 8.5 mV.
+.. list-table:: ``func`` at 1.25x before and after the fixes
+   :header-rows: 1
 
-The top's VSS cannot be solved on the placed database. Its bottom M1 and M2
-rail (y = 0) lies on the die edge and has no via up to the M5 straps, so 30
-cells and taps of row 0 hang on it, and PSM stops with PSM-0069. The script
-then exits with an error, as it does for any rail it cannot compute.
+   * - analysis
+     - VDD top + partition (mV)
+     - VSS top + partition (mV)
+   * - R09: Liberty in the grid session, no-load solution subtracted, the
+       abstract's clock load
+     - 16.97 + 3.63 = 20.60 (3.27%)
+     - 22.69 + 2.06 = 24.75 (3.93%)
+   * - no Liberty, nothing subtracted, the abstract's clock load
+     - 16.97 + 3.64 = 20.60 (3.27%)
+     - 22.69 + 2.06 = 24.75 (3.93%)
+   * - and the clock ports' real load
+     - 15.09 + 3.64 = 18.73 (2.97%)
+     - 7.60 + 2.06 = 9.65 (1.53%)
+   * - and the partition's gate-level activity (partition routed again)
+     - 15.04 + 3.75 = 18.79 (2.98%)
+     - 7.50 + 2.03 = 9.53 (1.51%)
+
+The hidden load of the first row fell on RVT inverters and buffers whose own
+figures are small (mostly idle hold buffers), so removing it changes no worst
+figure by more than 0.01 mV. The worst places of R09 were the four partition
+clock drivers, all LVT cells that the hidden load never touched.
+
+VDD now has no margin. Its worst place is the record buffer's RAM at the
+bottom of the south strip (15.0 mV at 1.25x). The strip's only VDD M8 strap is
+at its top edge (y = 49.74 um), so the current of the RAM and of the cells
+around it flows 26 to 48 um down the 0.544 um M7 straps (0.5 mA on the
+busiest one, 0.737 ohm/um), and M9 carries nothing there. VSS has its M8 at
+y = 24.74 um, through the middle of the strip, and sees 6.8 mV at the same
+RAM. Wider M7 below y = 50.5 um (2 um instead of 0.544 um) took the RAM's VDD
+drop from 15.15 to 9.47 mV in a trial on the same database, and a VDD M8 strap
+at y = 22.14 um to 11.27 mV.
+
+Comparison with sign-off
+------------------------
+
+The last whole sign-off run (R09) reads the workload's average power at 0.7 V.
+Its ir check gave the top VDD 2.67% (18.7 mV at the record buffer's RAM,
+(282.95, 12.72) um) against 1.9% and VSS 1.62% (11.4 mV at ``u_quad2``), and
+the partition VDD 0.45% (3.18 mV at ``clkbuf_macro_3``) and VSS 0.24%
+(1.71 mV at ``clkbuf_macro_4``) against 0.5%. ``ir_drop.py --scale 1.0`` gives
+at 1x ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and rail
+     - ``ir_drop.py`` at 1x, 0.63 V
+     - sign-off ir, 0.7 V
+   * - top VDD
+     - 12.03 mV at the record buffer's RAM
+     - 18.67 mV at the record buffer's RAM
+   * - top VSS
+     - 6.00 mV at ``delaybuf_32_clk``
+     - 11.36 mV at ``u_quad2``
+   * - partition VDD
+     - 3.00 mV at ``clkbuf_macro_3``
+     - 3.18 mV at ``clkbuf_macro_3``
+   * - partition VSS
+     - 1.62 mV at ``clkbuf_macro_4``
+     - 1.71 mV at ``clkbuf_macro_4``
+
+The partition agrees: the same two clock buffers are the worst places, and 3.00
+mV against 3.18 mV on VDD (0.48% of 0.63 V against 0.45% of 0.7 V), although we
+count 27.3 mW for the partition against sign-off's 20.7 mW, since our macros
+draw 4 mW each and sign-off's 2.8 mW.
+
+The top does not agree at first sight: 12.0 mV against 18.7 mV on VDD, and the
+partitions' pins see 2.3 to 3.7 mV here against 4.9 to 11.9 mV in sign-off.
+Three differences of method and input explain most of it, as grid runs
+on the same database show (VDD, sign-off's figures for the five top macros
+and the four partitions, our figures for the rest):
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid run
+     - record buffer RAM (mV)
+     - ``u_quad0`` to ``u_quad3`` pins (mV)
+   * - ours at 1x ``func``, 0.63 V
+     - 12.03
+     - 2.33, 3.74, 2.49, 3.55
+   * - block power as in sign-off (macros 2.82 mW, partitions 20.71 mW), 0.7 V
+     - 13.96
+     - 1.62, 2.64, 1.75, 2.48
+   * - and block pins joined at their shape centres only
+     - 15.82
+     - 9.58, 11.15, 4.68, 11.21
+   * - and M8, M9 at 0.401 ohm per square
+     - 16.15
+     - 9.98, 11.77, 4.88, 11.80
+   * - sign-off ir (R09)
+     - 18.67
+     - 9.98, 11.89, 4.88, 11.83
+
+With sign-off's block power, pin handling and sheet value the partitions' pins
+match sign-off to 0.12 mV. Sign-off joins each partition's M6 pins to the grid
+at their centres only, so a partition's 20.7 mW enters the top on four short
+lines, which is the 5 to 12 mV at its pins, and on VSS the 11.4 mV at
+``u_quad2`` that sign-off reports as the top's worst. We add the pin pieces
+every 2 um because the partition's own grid spreads that current along the
+whole pin. The remaining 2.5 mV at the RAM is the top's own cells: sign-off's
+figures leave 6.1 mW for them (103.0 mW less the macros and partitions) against
+our 3.2 mW, much of it in the south strip around the RAM. Both analyses
+therefore see the same weakness, the VDD bowl around the RAM, and sign-off's
+figure there is 1.55 times our 1x figure. Scaled by that, the wider M7 of the
+trial above (9.47 mV at 1.25x) would give about 11.7 mV in sign-off against its
+limit of 13.3 mV (1.9% of 0.7 V), but only sign-off's own run can show that.
 
 Running it
 ----------
@@ -187,12 +347,18 @@ Running it
     python3 scripts/ir_drop.py --workload shift
 
 The defaults are the final databases of both levels
-(``build/flow/maia_bisr/11_final.odb`` and ``build/flow/maia_quad/11_final.odb``)
-and their slow-corner SPEF, and ``--top-odb`` and the other options take other
-inputs. Each run writes ``build/ir/WORKLOAD/report.txt`` and two maps,
-``build/ir/maia_bisr_WORKLOAD.png`` and ``build/ir/maia_quad_WORKLOAD.png``,
-with VDD on the left and VSS on the right. The colour runs from blue (no drop) to
-red at the limit, and white marks a pin beyond it. The exit code is 0 when every
-rail is within the limit, 1 when a rail is over it, and 2 when a rail or an
-input could not be computed or read. ``--judge-only`` judges the voltage files
-of an earlier run again.
+(``build/flow/maia_bisr/11_final.odb`` and
+``build/flow/maia_quad/11_final.odb``), their slow-corner SPEF, the partition's
+routed netlist and Liberty abstract, and 1.25 times the workload's power.
+``--scale`` sets another multiple, ``--partition-activity rtl`` takes the
+partition's activity from RTL names instead of the gate-level run, and
+``--work`` and ``--maps`` set the output folders (``build/ir/WORKLOAD`` and
+``build/ir``). Each run writes ``report.txt`` and ``figures.json`` in its work
+folder and two maps, ``maia_bisr_WORKLOAD.png`` (VDD above VSS) and
+``maia_quad_WORKLOAD.png`` (VDD left of VSS), each with its colour scale in mV
+and the three worst logic cells of each rail marked and listed. A partition or
+macro is drawn over its whole outline with the drop at its supply pin. The exit
+code is 0 when every rail is within the limit, 1 when a rail is over it, and 2
+when a rail or an input could not be computed or read, a no-load solution is
+not flat, or a gate-level run departs from the RTL run. ``--judge-only`` judges
+the voltage files of an earlier run again.

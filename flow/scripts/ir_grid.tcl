@@ -1,10 +1,8 @@
 # Static drop of one level's VDD and VSS at the given instance power
 
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-source $platform_dir/liberty_suppressions.tcl
-
-# One SS library sets the units (kohm) that set_layer_rc is given in
-read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib*]] 0]
+# No Liberty is read here. PSM takes OpenSTA's own power for every instance
+# whose cell has a Liberty view and ignores set_pdnsim_inst_power on it, so one
+# library in this session put a hidden load on all its cells.
 read_db $::env(IR_ODB)
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
@@ -61,12 +59,12 @@ dict for {master_name master} $masters {
 puts "SPLIT $pieces pin pieces on [dict keys $masters]"
 
 # M8 and M9 have no resistance in the platform, which stops the analysis
-# (PSM-0021). Values per um of minimum width, from the extraction rules.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+# (PSM-0021). Sheet values from the extraction rules.
+set tech [ord::get_db_tech]
+[$tech findLayer M8] setResistance 0.336
+[$tech findLayer M9] setResistance 0.356
 foreach layer {M7 M8 M9} {
-  set tech_layer [[ord::get_db_tech] findLayer $layer]
-  puts [format "SHEET %s %.4f ohm" $layer [$tech_layer getResistance]]
+  puts [format "SHEET %s %.4f ohm" $layer [[$tech findLayer $layer] getResistance]]
 }
 
 # Instance power
@@ -79,8 +77,8 @@ while {[gets $in line] >= 0} {
 }
 close $in
 
-# Every instance gets a figure, so that none falls back to STA. Database
-# names escape brackets, the table's do not.
+# Every instance gets a figure. Database names escape brackets, the table's
+# do not.
 proc set_powers {powered scale} {
   set total 0.0
   set missing [dict create]
@@ -101,10 +99,14 @@ proc set_powers {powered scale} {
   return $total
 }
 
-# Each rail is solved twice: with no load, whose result shows the solver's
-# own error on the thin rails, and with the load.
-foreach {net voltage} [list VDD $::env(IR_SUPPLY) VSS 0.0] {
-  set_pdnsim_net_voltage -net $net -voltage $voltage
+# Each rail is solved with no load first. That solution must be flat, since
+# a resistive grid without load has no drop, and ir_drop.py rejects the rail
+# if it is not.
+# PSM needs both voltages even when it solves one rail (PSM-0079).
+set_pdnsim_net_voltage -net VDD -voltage $::env(IR_SUPPLY)
+set_pdnsim_net_voltage -net VSS -voltage 0.0
+set nets [expr {[info exists ::env(IR_NETS)] ? $::env(IR_NETS) : {VDD VSS}}]
+foreach net $nets {
   set options [list -net $net -error_file $::env(IR_OUT_DIR)/$net.error.rpt]
   if {$::env(IR_SOURCES) ne ""} {
     lappend options -vsrc $::env(IR_OUT_DIR)/$net.vsrc
@@ -115,5 +117,8 @@ foreach {net voltage} [list VDD $::env(IR_SUPPLY) VSS 0.0] {
 
   set total [set_powers $powered 1.0]
   puts [format "POWER %s %.6e W" $net $total]
+  if {[info exists ::env(IR_EM)] && $::env(IR_EM) ne ""} {
+    lappend options -enable_em -em_outfile $::env(IR_OUT_DIR)/$net.em.csv
+  }
   analyze_power_grid {*}$options -voltage_file $::env(IR_OUT_DIR)/$net.csv
 }

@@ -24,6 +24,23 @@ if {$::env(IR_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
+# Load on the partition's clock ports, in F, for the top's view of it
+if {[info exists ::env(IR_PORT_LOADS)]} {
+  set out [open $::env(IR_PORT_LOADS) w]
+  foreach name $::env(IR_CLOCK_PORTS) {
+    sta::redirect_string_begin
+    report_net -digits 6 $name
+    set text [sta::redirect_string_end]
+    if {![regexp {Total capacitance: ([0-9.eE+]+)(?:-([0-9.eE+]+))?} $text -> low high]} {
+      error "no capacitance for the port net $name"
+    }
+    set load [expr {$high ne "" ? $high : $low}]
+    puts $out "$name\t[sta::capacitance_ui_sta $load]"
+    puts "PORT LOAD $name $load"
+  }
+  close $out
+}
+
 proc write_power {path} {
   set out [open $path w]
   puts $out "instance\tmaster\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
