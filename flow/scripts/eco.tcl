@@ -75,12 +75,22 @@ for {set round 1} {$round <= 4} {incr round} {
 
     # Cells of the data path, from the endpoint back to the launching register
     set candidates {}
+    # A path launched by a partition's pin runs on into the clock network
+    # ahead of it, so the walk stops at the partition.
     foreach pin [[$path_end path] pins] {
       set name [get_full_name $pin]
       if {[string match */CLK $name] || [string first / $name] < 0} {
         break
       }
+      set inst [sta::sta_to_db_inst [get_cells [file dirname $name]]]
+      if {[[$inst getMaster] isBlock]} {
+        break
+      }
       if {[get_property $pin direction] eq "output"} {
+        set net [[$inst findITerm [file tail $name]] getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+          break
+        }
         lappend candidates [file dirname $name]
       }
     }
