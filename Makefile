@@ -116,6 +116,9 @@ signoff:
 # Hand-off views
 include flow/views.mk
 
+# Proofs of the surviving mutants
+include proofs/proofs.mk
+
 # Front targets, one inner make per level
 quad_DESIGN = maia_quad
 bisr_DESIGN = maia_bisr

@@ -169,84 +169,7 @@ proc test_register_port_short {} {
   return [expr {[test_arrival $::core_pins] - [test_arrival $::register_pins]}]
 }
 
-# Where the core is late, the tree builder's delay buffers between the clock
-# port and the core's mux come out one at a time. It matched the core to the
-# longest insertion path of the partition's view (385 ps at SS), while the
-# partition's port registers see its mean (297 ps), so the core came 127 ps
-# late at SS and needed 10% of its area in hold buffers for the paths from
-# the partitions (R10 trial).
-proc trim_ahead {iterm short_command label} {
-  set start $iterm
-  set removed 0
-  for {set pass 1} {$pass <= 40} {incr pass} {
-    set short [{*}$short_command]
-    if {$short > -15.0} {
-      break
-    }
-
-    # Nearest delay buffer upstream with one load
-    set candidate ""
-    set iterm $start
-    for {set level 0} {$level < 64} {incr level} {
-      set driver [[$iterm getNet] getFirstOutput]
-      if {$driver eq "NULL"} {
-        break
-      }
-      set upstream [$driver getInst]
-      if {![string match BUF* [[$upstream getMaster] getName]]} {
-        break
-      }
-      set loads 0
-      foreach load [[$driver getNet] getITerms] {
-        if {[$load isInputSignal]} {
-          incr loads
-        }
-      }
-      if {[string match delaybuf* [$upstream getName]] && $loads == 1} {
-        set candidate $upstream
-        break
-      }
-      set iterm [$upstream findITerm A]
-    }
-    if {$candidate eq ""} {
-      break
-    }
-    set input_net [[$candidate findITerm A] getNet]
-    set output_net [[$candidate findITerm Y] getNet]
-    set loads {}
-    foreach load [$output_net getITerms] {
-      if {[$load isInputSignal]} {
-        lappend loads $load
-      }
-    }
-    odb::dbInst_destroy $candidate
-    foreach load $loads {
-      $load connect $input_net
-    }
-    odb::dbNet_destroy $output_net
-    estimate_parasitics -placement
-    incr removed
-  }
-  puts [format "clock balance: %d delay buffers removed ahead of %s, %.1f ps short" $removed $label [{*}$short_command]]
-}
-
-# Func: the core against the partitions, reg_clk against the core
-set top_mux [sta::sta_to_db_inst [get_cells -hierarchical *u_top_mux.u_mux]]
-trim_ahead [$top_mux findITerm A1] partition_short "the core's mux"
-balance core *u_top_mux.u_mux partition_short
-balance register_port *u_reg_mux.u_mux register_port_short A1
-
-# Test modes: the core against quadrant 0, the register domain against the core
-set core_pins [clock_pins clk]
-set register_pins [clock_pins reg_clk]
-balance core_test *u_top_mux.u_mux test_core_short B1
-balance register_port_test *u_reg_mux.u_mux test_register_port_short B1
-
-# Port registers that the tree builder delayed towards a partition's
-# insertion delay (the partitions' reset registers behind their clock muxes)
-# came 87 ps after the other port registers once the core's delay buffers
-# were out (R10 trial). Each such register loses as many delay buffers ahead
-# of it as bring it to the mean of the port registers, at 21 ps a buffer.
+# Delay buffers with one load ahead of a pin come out nearest first
 proc remove_delay_ahead {iterm count} {
   set removed 0
   while {$removed < $count} {
@@ -291,6 +214,41 @@ proc remove_delay_ahead {iterm count} {
   return $removed
 }
 
+# Where the core is late, the tree builder's delay buffers between the clock
+# port and the core's mux come out one at a time. It matched the core to the
+# longest insertion path of the partition's view (385 ps at SS), while the
+# partition's port registers see its mean (297 ps), so the core came 127 ps
+# late at SS and needed 10% of its area in hold buffers for the paths from
+# the partitions (R10 trial).
+proc trim_ahead {iterm short_command label} {
+  set removed 0
+  while {$removed < 40 && [{*}$short_command] < -15.0} {
+    if {[remove_delay_ahead $iterm 1] == 0} {
+      break
+    }
+    estimate_parasitics -placement
+    incr removed
+  }
+  puts [format "clock balance: %d delay buffers removed ahead of %s, %.1f ps short" $removed $label [{*}$short_command]]
+}
+
+# Func: the core against the partitions, reg_clk against the core
+set top_mux [sta::sta_to_db_inst [get_cells -hierarchical *u_top_mux.u_mux]]
+trim_ahead [$top_mux findITerm A1] partition_short "the core's mux"
+balance core *u_top_mux.u_mux partition_short
+balance register_port *u_reg_mux.u_mux register_port_short A1
+
+# Test modes: the core against quadrant 0, the register domain against the core
+set core_pins [clock_pins clk]
+set register_pins [clock_pins reg_clk]
+balance core_test *u_top_mux.u_mux test_core_short B1
+balance register_port_test *u_reg_mux.u_mux test_register_port_short B1
+
+# Port registers that the tree builder delayed towards a partition's
+# insertion delay (the partitions' reset registers behind their clock muxes)
+# came 87 ps after the other port registers once the core's delay buffers
+# were out (R10 trial). Each such register loses as many delay buffers ahead
+# of it as bring it to the mean of the port registers, at 21 ps a buffer.
 set port_names [port_registers]
 set arrivals [register_clock_arrivals slow clk]
 set port_arrivals {}

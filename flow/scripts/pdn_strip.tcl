@@ -23,7 +23,9 @@ set trimmed 0
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   foreach swire [$net getSWires] {
-    foreach sbox [$swire getWires] {
+    # Destroying a shape while its set is walked skips the next one
+    set shapes [$swire getWires]
+    foreach sbox $shapes {
       if {[$sbox isVia]} {
         set via [$sbox getTechVia]
         if {$via eq "NULL"} {
@@ -53,7 +55,61 @@ foreach net_name {VDD VSS} {
     }
   }
 }
+
+# The supply pins that pdngen gave the removed M6 straps at the die's edges.
+# A pin holds all its net's shapes, so it is made again without them.
+foreach net_name {VDD VSS} {
+  foreach bterm [[$block findNet $net_name] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set kept {}
+      set dropped 0
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getName] in {M5 M6} && [$box yMin] >= $strip_bottom} {
+          incr dropped
+        } else {
+          lappend kept [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      if {$dropped == 0} {
+        continue
+      }
+      set status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+      set bpin [odb::dbBPin_create $bterm]
+      foreach box $kept {
+        odb::dbBox_create $bpin {*}$box
+      }
+      $bpin setPlacementStatus $status
+      incr cleared $dropped
+    }
+  }
+}
 puts "north strip: $cleared supply shapes removed, $trimmed straps cut at [microns $strip_bottom] um"
+
+# pdngen ends each M7 strap at its last M6 crossing, 1.2 to 1.6 um below the
+# core's top, which left the strip's top five rows without a supply (R11).
+# The straps run on to cover the top rail's via.
+set strap_top [expr {$core_top + [dbu 0.06]}]
+set extended 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set shapes [$swire getWires]
+    foreach sbox $shapes {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M7"} {
+        continue
+      }
+      if {[$sbox yMax] <= $strip_bottom || [$sbox yMax] >= $strap_top} {
+        continue
+      }
+      lassign [list [$sbox getTechLayer] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox getWireShapeType]] layer x_min y_min x_max shape
+      odb::dbSBox_destroy $sbox
+      odb::dbSBox_create $swire $layer $x_min $y_min $x_max $strap_top $shape
+      incr extended
+    }
+  }
+}
+puts "north strip: $extended M7 straps extended to [microns $strap_top] um"
 
 # North pins' M5 tracks
 set pin_centres {}
