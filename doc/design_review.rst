@@ -249,7 +249,9 @@ has not passed.
        gets no via stack.
      - ``check_floorplan.py --top``; ``signoff run`` checks ``parasitics`` and
        ``electrical``
-     - open (R10)
+     - pass (R11). The strip's top five rows were left without supply there,
+       because pdngen ended the M7 straps at their last M6 crossing. The
+       straps now reach the top rail (rerun pending).
    * - 23
      - Case from finding 22. At the 4.32 um pitch of the top's M5 and M6
        straps, 53 of the 560 fail-vector pins (0.827 um apart, on M5) fall
@@ -261,7 +263,7 @@ has not passed.
        every pin (798 stacks).
      - ``check_floorplan.py --top`` fails where a pin track meets a supply
        shape (seen to fail in its tests)
-     - pass on the top's grid (R10)
+     - pass on the top's grid (R11)
    * - 24
      - In the test modes the core, the register domain and quadrant 0 all run
        on ``shift_ph0``, but the chain that aligns ``reg_clk`` with the core in
@@ -273,7 +275,9 @@ has not passed.
        the test inputs of the core's and the register domain's muxes align
        both with quadrant 0 in the test modes.
      - ``signoff run`` hold in capture and shift at SS and FF
-     - open (R10)
+     - the -383 ps miss is gone (R11). Two endpoints on ``rst_n`` into the
+       reset synchronizer still miss by 36.9 ps, a path that func does not
+       check for hold and the flow's repair never saw (open).
    * - 25
      - The partition's port registers at the foot of the east macro channel
        were clocked 93 ps after the mean of all port registers (R07), through
@@ -282,7 +286,7 @@ has not passed.
      - A branch of their own from a tap beside the clock pin, over the macros'
        south edge, with delay buffers to the other port registers' mean.
      - ``signoff run`` port skew of the partition
-     - open (R10)
+     - pass, 42.8 ps at SS (R10, R11)
    * - 26
      - Where an M5 strap lies over a macro's pin edge, the macro grid's via
        pad ends 38 nm from the wire that leaves the next signal pin (M4.S.2).
@@ -292,4 +296,4 @@ has not passed.
      - The ECO stage removes such a via where its pin row keeps another
        (110 in the partition).
      - ``signoff run`` DRC of the top
-     - open (R10)
+     - pass, no M4.S.2 marker at the top (R11)

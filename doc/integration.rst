@@ -13,9 +13,9 @@ change with the closure runs and are updated then.
 Outline and pins
 ----------------
 
-The block is 565.866 x 233.28 um (R08, changes). The partitions line the north
-edge, quadrant 0 at the west (``u_quad0`` at x = 30.0 to 149.0 um, each next
-one 128.9 um further east), and the top's own logic and macros fill a 55 um
+The block is 570.078 x 237.6 um (R11). The partitions line the north
+edge below a 4.32 um strip of port buffers, quadrant 0 at the west
+(``u_quad0`` at x = 32.1 to 151.1 um, each next one 128.96 um further east), and the top's own logic and macros fill a 55 um
 strip along the south edge. Every signal pin is on M5, on the north or south edge. No pin is on the
 east or west edge. The positions below are those of the R08 layout (changes).
 
@@ -51,9 +51,9 @@ The north pins follow the eMRAM test controller's frozen order
 (``flow/pins/north_order.txt``), which neither side may change. Within each
 quadrant's group come ``fv<q>_valid``, ``fv<q>_ready``, ``fv<q>_kind``,
 ``fv<q>_last`` and ``fv<q>_row[0]`` to ``[7]`` from the west, then
-``fv<q>_bits[0]`` to ``[127]``. These ports run straight onto the partitions'
-own pins without a buffer of the top, so the chip's drivers see a partition's
-input pin (see the open items). The views list every north pin with its
+``fv<q>_bits[0]`` to ``[127]``. Each of these ports meets one BUFx4 of the top in a strip of rows between
+the north edge and the partitions, straight under its pin, so the chip's
+drivers see a buffer input (R11). The views list every north pin with its
 position.
 
 Layers and routing over the block

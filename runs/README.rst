@@ -107,3 +107,23 @@ ideal clocks and placement parasitics.
      - partition pass
      - 
      - ``3ac1fc5``, ``b9bea17``
+   * - R10
+     - ``maia_quad``
+     - routed again from the clock tree (port-register branch), whole sign-off
+     - +63.6 (SS, extracted)
+     - 0
+     - +4.9 (FF, extracted)
+     - 0
+     - 0 (sign-off DRC pass)
+     - 21,199 die, cells 4,428
+     - scripts of ``5a7ecbd`` with a 5% slew margin at global route
+   * - R11
+     - both
+     - partition routed again from global route (slew margin), top from the floorplan (north strip); whole sign-off and own checks
+     - +63.7 partition, +43.0 top (SS, extracted)
+     - 0
+     - +4.5 partition, -11.9 top (FF, extracted)
+     - 0
+     - 0 router violations at both levels
+     - partition 21,199 die; top 135,451 die (cells 2,885)
+     - ``2c56955``
