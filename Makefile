@@ -235,14 +235,14 @@ $(RUN)/7_stitch.odb: $(RUN)/6_detail_place.odb $(call sum,$(FLOW_SCRIPTS)/stitch
 $(RUN)/8_cts.odb: $(RUN)/7_stitch.odb $(call sum,$(FLOW_SCRIPTS)/cts.tcl) $(call sum,$(FLOW_SCRIPTS)/port_skew.tcl) $(call sum,$(FLOW_SCRIPTS)/port_registers.tcl) $(if $(QUAD_VIEWS),$(call sum,$(FLOW_SCRIPTS)/partition_delay.tcl)) $(call sum,$(FLOW_SCRIPTS)/corners.tcl) $(call sum,$(FUNC_SDC))
 	$(OPENROAD) $(FLOW_SCRIPTS)/cts.tcl 2>&1 | tee cts.log; test $${PIPESTATUS[0]} -eq 0
 
-$(RUN)/9_global_route.odb: $(RUN)/8_cts.odb $(call sum,$(FLOW_SCRIPTS)/global_route.tcl) $(call sum,$(FLOW_SCRIPTS)/hold_mend.tcl) $(call sum,$(FLOW_SCRIPTS)/port_registers.tcl) $(call sum,$(FLOW_SCRIPTS)/corners.tcl)
+$(RUN)/9_global_route.odb: $(RUN)/8_cts.odb $(call sum,$(FLOW_SCRIPTS)/global_route.tcl) $(call sum,$(FLOW_SCRIPTS)/test_hold.tcl) $(call sum,$(FLOW_SCRIPTS)/hold_mend.tcl) $(call sum,$(FLOW_SCRIPTS)/port_registers.tcl) $(call sum,$(FLOW_SCRIPTS)/corners.tcl)
 	$(OPENROAD) $(FLOW_SCRIPTS)/global_route.tcl 2>&1 | tee global_route.log; test $${PIPESTATUS[0]} -eq 0
 
 $(RUN)/10_detail_route.odb: $(RUN)/9_global_route.odb $(call sum,$(FLOW_SCRIPTS)/detail_route.tcl)
 	$(OPENROAD) $(FLOW_SCRIPTS)/detail_route.tcl 2>&1 | tee detail_route.log; test $${PIPESTATUS[0]} -eq 0
 
 # Hold ECO on the routed database, for what extraction shows under margin
-$(RUN)/10_eco.odb: $(RUN)/10_detail_route.odb $(call sum,$(FLOW_SCRIPTS)/eco.tcl)
+$(RUN)/10_eco.odb: $(RUN)/10_detail_route.odb $(call sum,$(FLOW_SCRIPTS)/eco.tcl) $(if $(filter maia_bisr,$(DESIGN)),$(call sum,$(FLOW_SCRIPTS)/eco_delay.tcl) $(call sum,$(FLOW_SCRIPTS)/eco_ends.tcl))
 	$(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl 2>&1 | tee eco.log; test $${PIPESTATUS[0]} -eq 0
 
 $(RUN)/11_final.odb: $(RUN)/10_eco.odb $(call sum,$(FLOW_SCRIPTS)/final.tcl) $(if $(QUAD_VIEWS),$(QUAD_VIEWS)/../11_final.gds)
@@ -268,6 +268,13 @@ detail-route: $(RUN)/10_detail_route.odb
 eco:          $(RUN)/10_eco.odb
 final:        $(RUN)/11_final.odb $(VIEWS)
 route:        $(RUN)/11_final.odb $(VIEWS) $(RUN)/11_final.png
+
+# One flow script alone in the level's run folder, with the flow's
+# environment, for example a stage's session again on its saved database:
+# make DESIGN=maia_bisr script SCRIPT=flow/scripts/test_hold.tcl
+.PHONY: script
+script:
+	$(OPENROAD) $(abspath $(SCRIPT)) 2>&1 | tee $(basename $(notdir $(SCRIPT))).log; test $${PIPESTATUS[0]} -eq 0
 
 # Stage gate alone, on the globally placed database
 GATE_DB ?= 5_global_place.odb

@@ -23,7 +23,7 @@ Supply grid
      - 0.12 and 0.288 um, 4.32 um pitch
      - both (partition pins on M6)
    * - M7
-     - 0.544 um, 10 um pitch per rail
+     - 0.544 um, 5 um pitch per rail (10 um up to R11)
      - top
    * - M8, M9
      - 1.6 um, 50 um pitch per rail, the rails 25 um apart

@@ -23,7 +23,11 @@ HOLD_LIMIT_PCT = 8.0
 
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 VT_NAMES = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
-HOLD_NAME = re.compile(r"^hold\d+$")
+# Hold repair names its buffers hold<N>; the flow's own passes name their
+# delay cells hold_mend_<N> (global route) and hold_test_<N> (test modes).
+# The HB delay cells are barred everywhere else, so any of them counts too.
+HOLD_NAME = re.compile(r"^hold(_mend_|_test_)?\d+$")
+HOLD_MASTER = re.compile(r"^HB\dxp67_ASAP7_75t_")
 
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign",
             "supply0", "supply1", "tri", "parameter", "localparam"}
@@ -128,7 +132,7 @@ def count(pairs, masters):
         figures["cells"] += 1
         figures["area"] += area
         vt[VT_NAMES[suffix.group(1)]] += 1
-        if HOLD_NAME.match(inst.split("/")[-1]):
+        if HOLD_NAME.match(inst.split("/")[-1]) or HOLD_MASTER.match(master):
             figures["hold"] += 1
             figures["hold_area"] += area
             hold_masters[master] += 1
@@ -175,7 +179,7 @@ def main():
               f"{figures['partitions']} partitions")
         print("  counted: every cell of LEF class CORE, with tie cells, clock buffers and clock gates")
         if hold_masters:
-            print("  hold buffers by instance name (hold<N>): "
+            print("  hold buffers (named hold<N>, hold_mend_<N>, hold_test_<N>, or an HB delay cell): "
                   + ", ".join(f"{name} {n}" for name, n in sorted(hold_masters.items())))
         verdicts = [("SLVT share", slvt, slvt <= SLVT_LIMIT_PCT, f"at most {SLVT_LIMIT_PCT:.0f}%"),
                     ("hold-buffer area", hold, hold < HOLD_LIMIT_PCT, f"under {HOLD_LIMIT_PCT:.0f}%")]

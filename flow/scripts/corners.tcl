@@ -1,6 +1,6 @@
 # Both corners in one session, for the stages after the tree
 
-proc load_corners {odb} {
+proc load_corners {odb {constraints read_constraints}} {
   global platform_dir
   source $platform_dir/liberty_suppressions.tcl
   define_corners slow fast
@@ -22,7 +22,7 @@ proc load_corners {odb} {
   }
   read_db $odb
 
-  read_constraints
+  $constraints
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
   set_dont_use $::env(DONT_USE_CELLS)
@@ -93,4 +93,15 @@ proc report_stage {stage} {
   report_clock_skew -setup
   report_clock_skew -hold
   sta::redirect_file_end
+}
+
+# End of an incremental edit after global route: legalize the new and moved
+# cells, route what changed, check, and estimate again
+proc finish_incremental {congestion_report} {
+  detailed_placement
+  set_placement_padding -global -left 0 -right 0
+  global_route -end_incremental -congestion_report_file $congestion_report
+  check_placement -verbose
+  connect_supplies
+  estimate_parasitics -global_routing
 }

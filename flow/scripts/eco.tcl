@@ -47,7 +47,7 @@ set hold_margin [expr {$design eq "maia_bisr" ? 15.0 : 6.0}]
 set setup_room 60.0
 
 proc hold_endpoints {margin} {
-  set path_ends [find_timing_paths -path_delay min -scenes fast -slack_max [expr {$margin * 1e-12}] \
+  set path_ends [find_timing_paths -path_delay min -scenes fast -slack_max [sta::time_sta_ui [expr {$margin * 1e-12}]] \
                    -group_path_count 200 -endpoint_path_count 1]
   return $path_ends
 }
@@ -190,6 +190,9 @@ foreach line $slew_left {
 puts [format "eco: %d cells swapped for slew" $slew_swaps]
 puts [format "eco: %d cells swapped, hold worst slack %.1f ps at FF, setup worst slack %.1f ps at SS" $swaps \
   [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+if {$design eq "maia_bisr"} {
+  source $::env(FLOW_SCRIPTS)/eco_delay.tcl
+}
 file delete 10_eco.spef
 
 # Supply vias at macro pin ends

@@ -37,15 +37,27 @@ source $::env(FLOW_SCRIPTS)/hold_mend.tcl
 set_dont_use $hold_cells
 
 global_route -start_incremental
-detailed_placement
-set_placement_padding -global -left 0 -right 0
-global_route -end_incremental -congestion_report_file reports/9_congestion_timing.rpt
-check_placement -verbose
-connect_supplies
-
-estimate_parasitics -global_routing
+finish_incremental reports/9_congestion_timing.rpt
 report_stage 9_global_route
 source $::env(FLOW_SCRIPTS)/port_registers.tcl
 report_port_skew 9_global_route [port_registers] slow
 
+if {$design eq "maia_bisr"} {
+  # Func setup slack at SS of each endpoint within 200 ps, for the hold pass
+  # under the test-mode constraints, which runs in a session of its own
+  set room [open reports/9_func_setup_room.txt w]
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max [sta::time_sta_ui 200e-12] \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    puts $room [list [get_full_name [$path_end pin]] [format %.1f [expr {1e12 * [$path_end slack]}]]]
+  }
+  close $room
+}
+
 write_db 9_global_route.odb
+
+if {$design eq "maia_bisr"} {
+  set ::env(TEST_SDC) $::env(MAIA_ROOT)/constraints/maia_bisr_capture.sdc
+  exec openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $::env(FLOW_SCRIPTS)/test_hold.tcl \
+    >& test_hold.log
+  puts [exec grep "^test hold:" test_hold.log]
+}

@@ -259,7 +259,9 @@ foreach name $port_names {
 }
 set port_mean [mean_of $port_arrivals]
 dict for {name arrival} $port_arrivals {
-  set count [expr {round(($arrival - $port_mean) / 21.0)}]
+  # Rounded down: 32.5 ps late rounded up to two buffers left the register
+  # 54 ps early (R11), against 50 ps of port skew.
+  set count [expr {int(floor(($arrival - $port_mean) / 21.0))}]
   if {$arrival > $port_mean + 25.0} {
     set clock_pin [[sta::sta_to_db_inst [get_cells $name]] findITerm CLK]
     set removed [remove_delay_ahead $clock_pin $count]

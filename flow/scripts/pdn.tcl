@@ -39,7 +39,12 @@ if {$design eq "maia_quad"} {
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.5
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.5
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {5.0 - 0.544}] -pitch 10.0 -offset 2.5
+  # M7 at 5 um per rail: at 10 um the current of the south strip's lower
+  # half ran 26 to 48 um down single 0.544 um straps to the record buffer's
+  # RAM (the top's worst VDD drop, R09), and sign-off feeds each partition at
+  # its M6 pins' centres, where the M7 crossings carry the partition's
+  # current (5 to 12 mV at the pins, R09). M7 may be no wider than 0.64 um.
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {2.5 - 0.544}] -pitch 5.0 -offset 2.5
   add_pdn_stripe -grid core -layer M8 -width $bump_strap -spacing $bump_spacing -pitch $bump_pitch -offset $bump_offset
 
   # The summary strip holds the record buffer and the summary macros, and

@@ -29,7 +29,7 @@ def test_mixed_netlist_passes(tmp_path):
     result = run(netlist(tmp_path, cells))
     assert result.returncode == 0, result.stdout + result.stderr
     assert "1 taps, fillers and decaps, 1 macros" in result.stdout
-    assert "hold buffers by instance name (hold<N>): HB1xp67_ASAP7_75t_R 1" in result.stdout
+    assert "an HB delay cell): HB1xp67_ASAP7_75t_R 1" in result.stdout
 
 
 def test_mostly_slvt_fails(tmp_path):
@@ -45,6 +45,17 @@ def test_hold_buffers_over_eight_percent_fail(tmp_path):
     result = run(netlist(tmp_path, cells))
     assert result.returncode != 0
     assert "hold-buffer area" in result.stdout and "(under 8%): FAIL" in result.stdout
+
+
+def test_flow_delay_cells_count_as_hold_buffers(tmp_path):
+    """hold_mend_<N>, hold_test_<N> and any HB cell count; the limit then fails."""
+    cells = [("BUFx2_ASAP7_75t_R", f"u_buf{n}") for n in range(5)]
+    cells += [("BUFx2_ASAP7_75t_R", "hold_mend_0"), ("BUFx2_ASAP7_75t_R", "hold_test_0"),
+              ("HB1xp67_ASAP7_75t_R", "u_delay0")]
+    result = run(netlist(tmp_path, cells))
+    assert result.returncode != 0
+    assert "BUFx2_ASAP7_75t_R 2, HB1xp67_ASAP7_75t_R 1" in result.stdout
+    assert "(under 8%): FAIL" in result.stdout
 
 
 def test_unknown_master_fails(tmp_path):

@@ -1,0 +1,44 @@
+# Hold endpoints for the delay-cell ECO (eco_delay.tcl), in the session's
+# own mode: each endpoint under its threshold at FF or SS, with its slack and
+# whether its path crosses a partition's pin.
+#
+# A path through a partition's pin is judged by the partition's timing view at
+# the top, and flat timing read such paths up to 12 ps worse than the view
+# (R09), so those endpoints are held to a higher threshold and target.
+
+set eco_threshold 3.0
+set eco_target 10.0
+set eco_boundary_threshold 12.0
+set eco_boundary_target 16.0
+
+proc eco_crosses_partition {path_end} {
+  foreach pin [[$path_end path] pins] {
+    set name [get_full_name $pin]
+    if {[string first / $name] < 0} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells [file dirname $name]]]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock] && ![string match fakeram* [[$inst getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# {scene endpoint slack_ps boundary} for each endpoint under its threshold
+proc eco_hold_ends {} {
+  global eco_threshold eco_boundary_threshold
+  set ends {}
+  set limit [sta::time_sta_ui [expr {$eco_boundary_threshold * 1e-12}]]
+  foreach scene {fast slow} {
+    foreach path_end [find_timing_paths -path_delay min -scenes $scene -slack_max $limit \
+                        -group_path_count 1000 -endpoint_path_count 1] {
+      set slack [expr {1e12 * [$path_end slack]}]
+      set boundary [eco_crosses_partition $path_end]
+      if {$slack < $eco_threshold || $boundary} {
+        lappend ends [list $scene [get_full_name [$path_end pin]] $slack $boundary]
+      }
+    }
+  }
+  return $ends
+}
