@@ -68,10 +68,22 @@ for {set round 1} {$round <= 4} {incr round} {
   if {[llength $path_ends] == 0} {
     break
   }
-  set changed 0
+  # A swap invalidates every path the search has returned, so each endpoint's
+  # path is found again, by name, when its turn comes.
+  set endpoints {}
   foreach path_end $path_ends {
-    set endpoint [get_full_name [$path_end pin]]
+    lappend endpoints [get_full_name [$path_end pin]]
+  }
+  set changed 0
+  foreach endpoint $endpoints {
+    set path_end [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay min -scenes fast] 0]
+    if {$path_end eq ""} {
+      continue
+    }
     set slack [expr {1e12 * [$path_end slack]}]
+    if {$slack >= $hold_margin} {
+      continue
+    }
 
     # Cells of the data path, from the endpoint back to the launching register
     set candidates {}

@@ -8,8 +8,8 @@
 # synchronizers, which func does not time for hold. Each such endpoint gets
 # HB delay cells right at its pin, so that only its own paths slow down, sized
 # from the Liberty delays below to bring it to the target, where func setup at
-# SS keeps room for them. Only the new cells are placed, only the nets whose
-# pins changed lose their wires, and the router then works on those alone.
+# SS keeps room for them. Only the new cells are placed; the nets are then
+# routed again from their guides (below).
 
 source $::env(FLOW_SCRIPTS)/eco_ends.tcl
 
@@ -108,9 +108,14 @@ set_routing_layers -signal $routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $routing_layers 0.25
 
 set eco_index 0
-set eco_touched {}
 set eco_left {}
-if {[dict size $eco_ends] > 0} {
+# Cells as they were before the edits, so that only new and resized cells
+# are legalized
+set eco_masters {}
+foreach inst [$block getInsts] {
+  dict set eco_masters [$inst getName] [[$inst getMaster] getName]
+}
+if {[dict size $eco_ends] > 0 || [llength $slew_left] > 0} {
   global_route -start_incremental
   # The placer's grid, which insert_buffer legalizes each new cell on; its
   # first use in a session otherwise stops the tool (SIGFPE in
@@ -149,24 +154,34 @@ if {[dict size $eco_ends] > 0} {
                           $name [eco_figure $slack_ff] [eco_figure $slack_ss] $room $cost]
       continue
     }
-    set pin [sta::sta_to_db_pin [get_pins $name]]
-    lappend eco_touched [$pin getNet]
     foreach cell $cells {
       insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
         -buffer_name hold_eco_$eco_index -net_name hold_eco_net_$eco_index
       incr eco_index
     }
-    lappend eco_touched [$pin getNet]
     puts [format "eco delay: %s before %s (hold %s ps at FF, %s ps at SS, func setup room %.1f ps)" \
             [join $cells " + "] $name [eco_figure $slack_ff] [eco_figure $slack_ss] $room]
   }
   set_dont_use $hold_cells
+
+  # Slew that threshold swaps left over the limit. R12's extracted layout
+  # gave 546 ps at the far pins of a 260 um net from a BUFx3 to three
+  # partitions' cfg_hold pins, which global route's estimate had put under
+  # 256 ps. repair_design reads the extracted parasitics here and buffers
+  # or resizes the drivers.
+  if {[llength $slew_left] > 0} {
+    set before [llength [$block getInsts]]
+    repair_design -slew_margin 10
+    puts "eco slew: repair_design on [llength $slew_left] nets left over $slew_limit ps, [expr {[llength [$block getInsts]] - $before}] cells added"
+  }
   connect_supplies
 
-  # Only the new cells move
+  # Only the new and resized cells move
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match hold_eco_* [$inst getName]]} {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $eco_masters $name]
+        && [dict get $eco_masters $name] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -177,26 +192,25 @@ if {[dict size $eco_ends] > 0} {
   }
   check_placement -verbose
 
-  # The new cells' nets and the endpoints' old nets lose their wires
-  foreach inst [$block getInsts] {
-    if {[string match hold_eco_* [$inst getName]]} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-          lappend eco_touched [$iterm getNet]
-        }
-      }
-    }
-  }
+  # The new cells' nets get guides from an incremental global route. Then
+  # every signal net loses its wires and the router starts again from the
+  # guides. An incremental detailed route on the reloaded database (trial on
+  # R11's database, 19 nets touched) began with about 700 router violations
+  # that the first route had cleared, took them down by about 20% an
+  # iteration and ran past its hour; a router session on the same database
+  # with nothing changed found the same violations. Routing every net from
+  # the saved guides is the first route again, which converged (46 minutes
+  # on 8 threads for R12).
+  global_route -end_incremental -congestion_report_file reports/10_eco_congestion.rpt
   set destroyed 0
-  foreach net [lsort -unique $eco_touched] {
-    if {[$net getWire] ne "NULL"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr destroyed
     }
   }
-  global_route -end_incremental -congestion_report_file reports/10_eco_congestion.rpt
   puts "eco delay: $eco_index delay cells, $destroyed nets to route again"
-  detailed_route -output_drc reports/10_eco_drc.rpt -verbose 1
+  detailed_route -output_drc reports/10_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 }
 foreach line $eco_left {
   puts "eco delay: left alone $line"

@@ -2,14 +2,16 @@
 # own mode: each endpoint under its threshold at FF or SS, with its slack and
 # whether its path crosses a partition's pin.
 #
+# The ECO routes every net again from its guides, and such a route moved
+# slack by up to 7 ps elsewhere, so endpoints under 8 ps get cells for 14 ps.
 # A path through a partition's pin is judged by the partition's timing view at
 # the top, and flat timing read such paths up to 12 ps worse than the view
-# (R09), so those endpoints are held to a higher threshold and target.
+# (R09), so those endpoints are held to 14 ps and get cells for 20 ps.
 
-set eco_threshold 3.0
-set eco_target 10.0
-set eco_boundary_threshold 12.0
-set eco_boundary_target 16.0
+set eco_threshold 8.0
+set eco_target 14.0
+set eco_boundary_threshold 14.0
+set eco_boundary_target 20.0
 
 proc eco_crosses_partition {path_end} {
   foreach pin [[$path_end path] pins] {
