@@ -297,3 +297,17 @@ has not passed.
        (110 in the partition).
      - ``signoff run`` DRC of the top
      - pass, no M4.S.2 marker at the top (R11)
+   * - 27
+     - The flow's hold repair reads only the func constraints. In func,
+       ``rst_n`` has no hold check and the register port's crossings between
+       ``clk`` and ``reg_clk`` are asynchronous, but in capture and shift all
+       of them run on ``shift_ph0`` and are timed: hold missed by 36.9 ps on
+       ``rst_n`` into the core's reset synchronizer and by 10 to 18 ps on the
+       register port's synchronizers (R11).
+     - high
+     - After the func repair at global route, a session of its own reads the
+       capture constraints and puts a delay cell at each endpoint under 15 ps
+       where func setup leaves room (``test_hold.tcl``). The routed top's ECO
+       lists capture endpoints from its own capture session as well.
+     - ``signoff run`` hold in capture and shift at SS and FF
+     - R12
