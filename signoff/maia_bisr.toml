@@ -94,11 +94,14 @@ from = ["u_reg_file.access_read_data"]
 to = ["u_reg_port.reg_rdata"]
 reason = "loaded on the core edge that drops ack_idle_q and held until the next request; reg_clk takes it on the synchronized acknowledge"
 
+# The chains are stitched by location, so which of the register port's
+# flip-flops ends chain 3 follows the placement: reg_ack up to R11,
+# reg_rdata[18] in R12.
 [[crossing]]
 scheme = "other"
-from = ["u_reg_port.reg_ack"]
+from = ["u_reg_port.reg_rdata[18]"]
 to = ["scan_out"]
-reason = "reg_ack ends a scan chain; scan_out carries chain data only in the test modes, where reg_clk's mux passes shift_ph0"
+reason = "u_reg_port.reg_rdata[18] ends a scan chain; scan_out carries chain data only in the test modes, where reg_clk's mux passes shift_ph0"
 
 # Fields are narrower than the 32-bit write bus. Bits outside every writable
 # field read 0 and are ignored on write, as the interface description says.
