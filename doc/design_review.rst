@@ -251,7 +251,7 @@ has not passed.
        ``electrical``
      - pass (R11). The strip's top five rows were left without supply there,
        because pdngen ended the M7 straps at their last M6 crossing. The
-       straps now reach the top rail (rerun pending).
+       straps now reach the top rail, and the grid check passes (R12).
    * - 23
      - Case from finding 22. At the 4.32 um pitch of the top's M5 and M6
        straps, 53 of the 560 fail-vector pins (0.827 um apart, on M5) fall
@@ -276,8 +276,8 @@ has not passed.
        both with quadrant 0 in the test modes.
      - ``signoff run`` hold in capture and shift at SS and FF
      - the -383 ps miss is gone (R11). Two endpoints on ``rst_n`` into the
-       reset synchronizer still miss by 36.9 ps, a path that func does not
-       check for hold and the flow's repair never saw (open).
+       reset synchronizer still missed by 36.9 ps, a path that func does not
+       check for hold and the flow's repair never saw (finding 27).
    * - 25
      - The partition's port registers at the foot of the east macro channel
        were clocked 93 ps after the mean of all port registers (R07), through

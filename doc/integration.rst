@@ -7,8 +7,10 @@ supply, two clocks, two resets and the test controls. Ports, registers and
 link formats are in the interface description, and operation in the
 specification.
 
-Figures come from the named runs R07 to R09. Those marked "(changes)" will
-change with the closure runs and are updated then.
+Figures come from the named runs R07 to R12. R12 is the layout that both
+levels' whole sign-off runs passed (commit ``4108d60``). Figures marked
+"(changes)" are from earlier layouts with the same floorplan and may differ by
+a few microns or picoseconds in R12; they are updated with the release.
 
 Outline and pins
 ----------------
@@ -76,7 +78,7 @@ The block has one supply, VDD at 0.7 V nominal (0.63 V at SS and 0.77 V at FF,
 as the models are characterized) and VSS. Both are fed from bumps over the
 block, each bump where its rail's M9 strap (vertical) crosses its M8 strap
 (horizontal). Both straps are 1.6 um wide and 50 um apart for each rail, and
-the rails are 25 um apart. The bumps below are those of the R08 grid (changes).
+the rails are 25 um apart. The bumps below are those of the R12 grid, unchanged since R08.
 
 .. list-table::
    :header-rows: 1
@@ -96,9 +98,9 @@ the rails are 25 um apart. The bumps below are those of the R08 grid (changes).
 
 The abstract gives each rail's whole M8 and M9 straps as its supply pin. The
 block draws 160.2 mW at 1.25 times its functional peak and 35.1 mW at 1.25
-times shift power, at SS (R09, an estimate from RTL activity). A VDD M8 strap
-over the south strip is planned, which can add VDD bumps below y = 49 um
-(changes).
+times shift power, at SS (R09, an estimate from RTL activity; changes). Two
+pairs of narrower M8 straps run over the south strip (R11); they carry no
+bumps, so the bump pattern stays as above.
 
 Static IR
 ---------
@@ -123,32 +125,33 @@ static IR, Budget).
      - against 3%
    * - ``func``
      - VDD
-     - 17.0
-     - 3.6
-     - 20.6 mV, 3.27%
-     - over
+     - 8.53
+     - 3.75
+     - 12.29 mV, 1.95%
+     - within
    * - ``func``
      - VSS
-     - 22.7
-     - 2.1
-     - 24.8 mV, 3.93%
-     - over
+     - 5.56
+     - 2.03
+     - 7.59 mV, 1.20%
+     - within
    * - ``shift``
      - VDD
-     - 8.4
-     - 0.6
-     - 9.1 mV, 1.44%
+     - 3.55
+     - 0.61
+     - 4.16 mV, 0.66%
      - within
    * - ``shift``
      - VSS
-     - 8.4
-     - 0.6
-     - 9.1 mV, 1.44%
+     - 1.89
+     - 0.62
+     - 2.51 mV, 0.40%
      - within
 
-These are from R09 (changes). The worst drop is in the south strip, which has
-no VDD M8 strap below y = 49 um. The views hold the IR maps of both workloads
-with their worst instances.
+These are from R12. The worst VDD drop is at the record buffer's RAM in the
+south strip. At the workload's power, sign-off's ``ir`` check gives the top
+VDD 1.62% and VSS 1.39% against its 1.9% (R12). The views hold the IR maps of
+both workloads with their worst instances.
 
 Clocks and modes
 ----------------
@@ -310,25 +313,22 @@ traced in the final netlist. The order changes with every layout run.
 Open items
 ----------
 
-These items of the last sign-off run (R09) bear on integration (changes).
+These items of the last runs (R12) bear on integration.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - effect on the chip
-   * - Hold in ``func``, -30.7 ps at FF from ``u_quad3`` into ``u_receiver3``
-     - inside the block; its fix changes the netlist, SPEF and models
-   * - Hold in ``capture`` and ``shift``, -383 ps at SS into the register port's acknowledge synchronizer
-     - test patterns through the register port's acknowledge can fail until the ``reg_clk`` buffer chain moves to the mux's functional input
-   * - 560 fail-vector ports without a wire or buffer of the top
-     - the chip drives the partitions' pins directly, and the SPEF has no parasitics for these nets
-   * - Static IR over its limit in ``func`` (above) and VDD at 2.67% against 1.9% at the workload's power
-     - a VDD M8 strap over the south strip is planned, which can change the supply pins and bumps
-   * - 36 M4 spacing markers (M4.S.2) in the top
-     - the GDS is not DRC clean yet
-   * - 3 pins over the 320 ps slew limit at SS
-     - an ECO resize changes the netlist, SPEF and models
+   * - Flat timing across both levels misses hold by 1.5 ps at FF in
+       ``func`` on ``fv1_bits[37]``, ``[36]`` and ``[31]`` into ``u_quad1``;
+       the block's own sign-off, which reads the partition's view, passes
+       with +15.2 ps there
+     - the chip's hold budget on these three fail-vector inputs is 1.5 ps
+       short until the fix (a delay cell ahead of each); it changes the
+       netlist, SPEF and models
+   * - Release 1.0 is not made
+     - the views are those of R12, not of a release run from a clean checkout
 
 Views
 -----

@@ -262,6 +262,56 @@ RAM. Wider M7 below y = 50.5 um (2 um instead of 0.544 um) took the RAM's VDD
 drop from 15.15 to 9.47 mV in a trial on the same database, and a VDD M8 strap
 at y = 22.14 um to 11.27 mV.
 
+R12: M7 at 5 um per rail
+------------------------
+
+VDD had no margin at the record buffer's RAM, where the strip's lower half
+drew its current 26 to 48 um down single 0.544 um M7 straps. M7 may be no
+wider than 0.64 um in this kit (rule M7.W.2), so R12 runs the M7 straps at
+5 um per rail instead of 10 (R11 had added the two pairs of M8 straps over
+the summary strip). ``ir_drop.py`` on R12's routed top and the unchanged
+partition, at 1.25 times each workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - rail
+     - top (mV)
+     - partition (mV)
+     - sum
+     - top's worst place
+   * - ``func``
+     - VDD
+     - 8.53
+     - 3.75
+     - 12.29 mV, 1.95%
+     - the record buffer's RAM (284.8, 12.7) um
+   * - ``func``
+     - VSS
+     - 5.56
+     - 2.03
+     - 7.59 mV, 1.20%
+     - ``delaybuf_25_clk`` (353.4, 54.0) um
+   * - ``shift``
+     - VDD
+     - 3.55
+     - 0.61
+     - 4.16 mV, 0.66%
+     - the record buffer's RAM (284.8, 12.7) um
+   * - ``shift``
+     - VSS
+     - 1.89
+     - 0.62
+     - 2.51 mV, 0.40%
+     - ``_27168_`` (250.2, 9.7) um
+
+The record buffer's RAM went from 15.04 to 8.53 mV on VDD. Sign-off's ``ir``
+check on R12 gives the top VDD 1.62% (11.35 mV at the same RAM) and VSS
+1.39% (9.73 mV at ``u_quad2``) against 1.9%, where R09 gave 2.67% and 1.62%;
+the trial of a 2 um M7 below the strip (not drawable here) had been scaled to
+about 11.7 mV. The partition's own sign-off figures are R11's, within 0.5%.
+
 Comparison with sign-off
 ------------------------
 

@@ -127,3 +127,13 @@ ideal clocks and placement parasitics.
      - 0 router violations at both levels
      - partition 21,199 die; top 135,451 die (cells 2,885)
      - ``2c56955``
+   * - R12
+     - both
+     - top routed again from its grid (M7 at 5 um, test-mode hold pass, delay-cell and slew ECO with a full reroute); whole sign-off of both levels, SIGNOFF PASS at both, and own checks
+     - +64.8 partition, +17.3 top (sign-off)
+     - 0
+     - +4.3 partition, +7.8 top (sign-off); flat -1.5 (func, FF)
+     - 0
+     - 0 router violations; sign-off DRC pass at both levels
+     - partition 21,199 die; top 135,451 die (cell area 2,881)
+     - ``4108d60`` (flow ``adf26b7``)

@@ -8,16 +8,16 @@ summary macros and a 128x64 record buffer) allocates spare rows, spare columns
 and single-bit ECC jointly and sends a repair record with a CRC-16 to the fuse
 controller.
 
-![maia_bisr routed, R11](runs/R11_bisr_route.png)
+![maia_bisr routed, R12](runs/R12_bisr_route.png)
 
-The design is **not signed off**. The partition's whole sign-off run ends
-**SIGNOFF PASS** (R11, 28 checks). The top's whole run on the same commit ends
-SIGNOFF FAIL with 23 checks passed: its fail-vector ports now meet buffers in
-a strip above the partitions and pass parasitics and electrical, and the
-misses left (grid, IR, one DRC rule, hold on two paths, port skew by 4 ps) are
-listed below with their causes. The cause of the grid, IR and DRC misses is
-fixed in the scripts, and a top run with that fix was not finished when these
-figures were written.
+Both levels end **SIGNOFF PASS** in a whole run of the sign-off command at
+commit `4108d60` (R12): `maia_quad` with 28 checks passed and `maia_bisr` with
+29. Of our own checks, the strip check, cell mix, reset check, scan
+simulation and static IR of both workloads pass; flat timing across both
+levels misses hold by 1.5 ps at FF in func on three fail-vector inputs of
+`u_quad1` (listed below). **Release 1.0 is not made**: it needs `make signoff`
+from a clean checkout to pass with every own check, and flat timing does not
+yet.
 
 ## Targets
 
@@ -26,29 +26,29 @@ Figures that rest on the macros' typical-only timing views are estimates.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| vector interval while accumulating | at most 2 cycles | 2.0 | R11 (bench `workload`) | `2c56955` |
-| search cycles per table line | at most 256 | 256 | R11 (bench `workload`) | `2c56955` |
-| die area, `maia_quad` | at most 22,000 um2 | 21,199 um2 (sign-off `goals`) | R11 | `2c56955` |
-| die area, `maia_bisr` | at most 137,000 um2 | 135,451 um2 (570.078 x 237.6 um) | R11 | `2c56955` |
-| setup and hold, every mode, SS and FF, `maia_quad` | met | met: setup +64.8 ps, hold +4.3 ps (54 of 54 items) | R11 | `2c56955` |
-| setup and hold, every mode, SS and FF, `maia_bisr` | met | setup met in every mode; hold -11.9 ps at FF in func (9 endpoints from `u_quad3`), -36.9 ps in capture and shift on `rst_n` into the reset synchronizer; pending | R11 | `2c56955` |
-| port skew, `maia_quad` | within 50 ps of the mean | 42.8 ps at SS, 30.4 at FF | R11 | `2c56955` |
-| port skew, `maia_bisr` | within 50 ps of the mean | 54.1 ps at SS (`quad0_reset_q`, 1 of 78), TT and FF pass; pending | R11 | `2c56955` |
-| slew, capacitance, port buffers | Liberty limits, 320 ps | partition pass; top pass (19 of 19) | R11 | `2c56955` |
-| flat timing across both levels | met | not rerun on R11; R09 missed hold by -42.7 ps (func, FF) and -41.2 ps (capture) | R09 | `b9bea17` |
-| SLVT share of cells | at most 32% per level | partition 13.05%, top 11.19% | R11 (`cell_mix.py`) | `2c56955` |
-| hold buffers | under 8% of cell area | partition 1.64%, top 7.75% | R11 (`cell_mix.py`) | `2c56955` |
-| static IR at 1.25x peak functional power | 3% per rail, both levels together | partition VDD 3.75 mV, VSS 2.03 mV; the top's rails could not be solved (strip rows unconnected, see grid); pending | R11 (`ir_drop.py`) | `2c56955` |
-| static IR at 1.25x shift power | 3% per rail, both levels together | not rerun on R11 (the run stops at the functional workload) | R11 | `2c56955` |
-| static IR at the workload's power (sign-off) | 0.5% partition, 1.9% top | partition pass; top not computed (rails not in one piece); pending | R11 | `2c56955` |
-| top supply grid connected | every pin | 1,576 VDD and 1,863 VSS pins cut off in the strip's top five rows; fixed in the scripts, rerun pending | R11 | `2c56955` |
-| DRC and LVS | clean | partition pass; top LVS pass, DRC 36 M7.AUX.3 markers at the cut-short M7 straps (279 of 1,392 windows), M4.S.2 gone; pending | R11 | `2c56955` |
-| scan chains shift and capture | every chain | partition pass; top pass (routed, 40 chains) | R11 (`scan_sim.py`) | `2c56955` |
-| no control output unknown after reset | every control output | pass at both levels on RTL and on the routed netlists | R11 (`reset_check.py`) | `2c56955` |
-| coverage over all runs | 90% of lines and branches | pass (99.3% lines, 97.0% branches in the partition) | R11 | `2c56955` |
+| vector interval while accumulating | at most 2 cycles | 2.0 | R12 (bench `workload`) | `4108d60` |
+| search cycles per table line | at most 256 | 256 | R12 (bench `workload`) | `4108d60` |
+| die area, `maia_quad` | at most 22,000 um2 | 21,199 um2 (sign-off `goals`) | R12 | `4108d60` |
+| die area, `maia_bisr` | at most 137,000 um2 | 135,451 um2 (570.078 x 237.6 um, sign-off `goals`) | R12 | `4108d60` |
+| setup and hold, every mode, SS and FF, `maia_quad` | met | met: setup +64.8 ps, hold +4.3 ps (54 of 54 items) | R12 | `4108d60` |
+| setup and hold, every mode, SS and FF, `maia_bisr` | met | met: setup +17.3 ps (func, SS), hold +9.6 ps in func (FF), +7.8 ps in capture and shift (FF); 54 of 54 items | R12 | `4108d60` |
+| port skew, `maia_quad` | within 50 ps of the mean | 41.9 ps at SS, 29.7 at FF | R12 | `4108d60` |
+| port skew, `maia_bisr` | within 50 ps of the mean | 28.1 ps at SS, 22.0 at TT, 18.3 at FF | R12 | `4108d60` |
+| slew, capacitance, port buffers | Liberty limits, 320 ps | pass at both levels (top 19 of 19) | R12 | `4108d60` |
+| flat timing across both levels | met | hold -1.5 ps at FF in func (3 endpoints, `fv1_bits` into `u_quad1`), every other mode and corner met; setup met; pending | R12 (`flat_timing.py`) | `4108d60` |
+| SLVT share of cells | at most 32% per level | partition 13.05%, top 10.98% | R12 (`cell_mix.py`) | `4108d60` |
+| hold buffers | under 8% of cell area | partition 1.64%, top 7.45% | R12 (`cell_mix.py`) | `4108d60` |
+| static IR at 1.25x peak functional power | 3% per rail, both levels together | VDD 12.29 mV (1.95%), VSS 7.59 mV (1.20%) | R12 (`ir_drop.py`) | `4108d60` |
+| static IR at 1.25x shift power | 3% per rail, both levels together | VDD 4.16 mV (0.66%), VSS 2.51 mV (0.40%) | R12 (`ir_drop.py`) | `4108d60` |
+| static IR at the workload's power (sign-off) | 0.5% partition, 1.9% top | partition pass; top VDD 1.62% (11.35 mV at the record buffer's RAM), VSS 1.39% | R12 | `4108d60` |
+| top supply grid connected | every pin | pass (7 of 7) | R12 | `4108d60` |
+| DRC and LVS | clean | pass at both levels (the deck on 279 of the top's 1,392 windows) | R12 | `4108d60` |
+| scan chains shift and capture | every chain | pass at both levels (top 40 chains, routed) | R12 (`scan_sim.py`) | `4108d60` |
+| no control output unknown after reset | every control output | pass at both levels on RTL and on the routed netlists | R12 (`reset_check.py`) | `4108d60` |
+| coverage over all runs | 90% of lines and branches | pass at both levels (sign-off `coverage`) | R12 | `4108d60` |
 | surviving mutants | each killed or proven | five proven unobservable at the top by `make proofs` (see below) | R11 proofs | `42bba7f` |
-| cells, `maia_quad` (estimate 25,000) | at most 50,000 | 30,087 at synthesis, 31,501 routed | R11 | `2c56955` |
-| cells, `maia_bisr` (estimate 15,000) | at most 30,000 | 15,967 at synthesis, 19,780 routed | R11 | `2c56955` |
+| cells, `maia_quad` (estimate 25,000) | at most 50,000 | 30,087 at synthesis, 31,501 routed | R12 | `4108d60` |
+| cells, `maia_bisr` (estimate 15,000) | at most 30,000 | 16,307 at synthesis (sign-off `size`), 19,678 routed | R12 | `4108d60` |
 
 The partition is 21% over its cell estimate. The column tallies (two 9-bit
 counters for each of 128 columns) are about 45% of it. `CAND_LINES` moves the
@@ -63,28 +63,23 @@ low, which holds in the RTL but not in the stitched netlists.
 
 ## Open items
 
-`signoff/pending` lists every miss of the last whole sign-off run with its
-figure and cause. After R11 these are:
+`signoff/pending` lists what the last whole runs still miss, with figure and
+cause. After R12 the sign-off command passes at both levels, and these of our
+own checks or steps are open:
 
-- The top's hold at FF in func, -11.9 ps into `u_receiver3.data_in_q[50]` from
-  `u_quad3` (9 endpoints). Repair at global route left +14.1 ps, and routing
-  took 26 ps. The ECO stage can only swap threshold voltages, and the data
-  path had no cell left to slow.
-- The top's hold in capture and shift, -36.9 ps at SS on `rst_n` into
-  `u_core_reset_sync.stage1_q`. In func that path has no hold check, so the
-  flow's repair, which reads only the func constraints, never sees it. A hold
-  pass under the test-mode constraints is the next step.
-- The top's supply grid: pdngen ended the M7 straps at their last M6
-  crossing, 1.2 to 1.6 um below the core's top, so the via stacks of the
-  north strip's top five rows had no strap to land on. `pdn_strip.tcl` now
-  runs the straps on to the top rail, and `check_power_grid` finds every shape
-  connected on the new grid. The top's static IR could not be solved for the
-  same reason.
-- The top's DRC found 36 M7.AUX.3 markers where the strip's via stacks put
-  M7 pads past the ends of the cut-short straps. The same fix covers them.
-- The top's levels check failed because the partition's whole run was still
-  going when the top's run started. Run alone afterwards it passes.
-- Flat timing has not been rerun on R11, so its last figures are those of R09.
+- Flat timing (`flat_timing.py`): hold -1.5 ps at FF in func on `fv1_bits[37]`,
+  `[36]` and `[31]` into `u_quad1/u_ingress.take_bits` (TNS -3.1 ps). The top
+  reads these paths through the partition's view at +15.2 ps, 16.7 ps better
+  than flat timing, and the ECO holds paths through a partition pin only to
+  14 ps. Every other mode and corner passes flat (R09: -42.7 ps).
+- Release 1.0: its run must rebuild both levels from a clean checkout and
+  pass every own check; not made while flat timing fails.
+- `hold_mend.tcl` (the delay cells for endpoints that repair leaves at global
+  route) passes its margin to `find_timing_paths` in seconds where the tool
+  reads ps, so it mends only endpoints under 0 ps. The ECO's scripts had the
+  same fault and are fixed; this one is left as is until the partition is
+  next routed, since the partition's global route depends on it and its
+  signed-off database was made with it.
 
 Also open, by our reading of the runs:
 
