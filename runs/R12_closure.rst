@@ -180,6 +180,14 @@ view and the layout part at these inputs.
     hold     -1.3  fv1_bits[36] -> u_quad1/u_ingress.take_bits[36]$_DFF_P_/D
     hold     -0.4  fv1_bits[31] -> u_quad1/u_ingress.take_bits[31]$_DFF_P_/D
 
+Hand-off views
+--------------
+
+``make views RUN_NAME=R12`` on the same databases, after both IR workloads:
+39 files written, 0 missing, in 228 s (``build/views/MANIFEST``). A first
+try while the shift workload was still running failed, naming the shift
+maps and figures as older than the top's final database.
+
 .. image:: R12_bisr_route.png
    :width: 700
 
