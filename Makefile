@@ -22,6 +22,7 @@ help:
 	@echo "make scan-sim-quad|-bisr    scan shift simulation through every chain"
 	@echo "make reset-check            four-state reset check of both levels"
 	@echo "make signoff                both levels to GDS, the sign-off command and our own checks"
+	@echo "make signoff-quad|-bisr     the sign-off command on one level's built layout"
 	@echo "make check-floorplan        hold the placed partition to the floorplan plan"
 	@echo "make test                   the checks that CI runs"
 	@echo "NUM_CORES=$(NUM_CORES)"
@@ -101,17 +102,35 @@ bumps: pdn-bisr
 cell-mix: route-quad route-bisr
 	timeout 600 $(PYTHON) scripts/cell_mix.py maia_quad maia_bisr
 
-# Sign-off: both levels rebuilt to GDS, the sign-off command on each, and
-# then the checks of our own. Every step runs, and any failure fails the
-# target at the end.
+# Sign-off: both levels rebuilt to GDS at a pinned thread count and time
+# limit, the sign-off command on each, and then the checks of our own. The
+# top's synthesis and placement read only the partition's abstract, so they
+# run beside the partition's routing; the partition's sign-off and scan
+# simulation run beside the top's routing; flat timing reads both sign-off
+# runs' parasitics and comes last. Every step runs, and any failure fails the
+# target at the end. The release run is
+#   make signoff SIGNOFF_FLAGS="--release --record"
+SIGNOFF_FLOW  = NUM_CORES=8 RUN_LIMIT=7200
+SIGNOFF_FLAGS ?=
 OWN_CHECKS = check-floorplan-top scan-sim-quad scan-sim-bisr reset-check flat-timing cell-mix ir-drop
 signoff:
-	$(MAKE) --no-print-directory route-quad route-bisr
 	status=0; \
-	signoff run signoff/maia_quad.toml -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/maia_bisr.toml -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_FLOW) abstract-quad || status=1; \
+	$(MAKE) --no-print-directory -j2 $(SIGNOFF_FLOW) route-quad place-bisr || status=1; \
+	$(MAKE) --no-print-directory -j3 -k $(SIGNOFF_FLOW) signoff-quad scan-sim-quad route-bisr || status=1; \
+	$(MAKE) --no-print-directory -j5 -k $(SIGNOFF_FLOW) signoff-bisr check-floorplan-top scan-sim-bisr \
+		reset-check cell-mix ir-drop || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_FLOW) flat-timing || status=1; \
 	exit $$status
+
+# The sign-off command on one level; the top's levels check reads the
+# partition's run, so signoff-quad comes first.
+.PHONY: signoff-quad signoff-bisr
+signoff-quad:
+	signoff run signoff/maia_quad.toml -j 4 $(SIGNOFF_FLAGS)
+
+signoff-bisr:
+	signoff run signoff/maia_bisr.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # Hand-off views
 include flow/views.mk

@@ -5,13 +5,17 @@
 # The ECO routes every net again from its guides, and such a route moved
 # slack by up to 7 ps elsewhere, so endpoints under 8 ps get cells for 14 ps.
 # A path through a partition's pin is judged by the partition's timing view at
-# the top, and flat timing read such paths up to 12 ps worse than the view
-# (R09), so those endpoints are held to 14 ps and get cells for 20 ps.
+# the top. The view carries no on-chip variation derate inside the partition
+# (write_timing_model leaves the SDC's derates out of its arcs): at FF the
+# hold arc of fv_bits[37] reads 126.7 ps in the view, and 139.3 ps with the
+# derates in the partition alone. With the clock pin's slew, flat timing read
+# that path 16.7 ps worse than the view (R12). Those endpoints are held to
+# 22 ps and get cells for 28 ps.
 
 set eco_threshold 8.0
 set eco_target 14.0
-set eco_boundary_threshold 14.0
-set eco_boundary_target 20.0
+set eco_boundary_threshold 22.0
+set eco_boundary_target 28.0
 
 proc eco_crosses_partition {path_end} {
   foreach pin [[$path_end path] pins] {
