@@ -23,6 +23,7 @@ help:
 	@echo "make reset-check            four-state reset check of both levels"
 	@echo "make signoff                both levels to GDS, the sign-off command and our own checks"
 	@echo "make signoff-quad|-bisr     the sign-off command on one level's built layout"
+	@echo "make record                 runs/signoff.csv from whole runs on the built layouts"
 	@echo "make check-floorplan        hold the placed partition to the floorplan plan"
 	@echo "make test                   the checks that CI runs"
 	@echo "NUM_CORES=$(NUM_CORES)"
@@ -109,7 +110,9 @@ cell-mix: route-quad route-bisr
 # simulation run beside the top's routing; flat timing reads both sign-off
 # runs' parasitics and comes last. Every step runs, and any failure fails the
 # target at the end. The release run is
-#   make signoff SIGNOFF_FLAGS="--release --record"
+#   make signoff SIGNOFF_FLAGS=--release
+# which holds the figures to runs/signoff.csv. The sign-off command writes
+# that record only in a run of its own: make record, on the same layouts.
 SIGNOFF_FLOW  = NUM_CORES=8 RUN_LIMIT=7200
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = check-floorplan-top scan-sim-quad scan-sim-bisr reset-check flat-timing cell-mix ir-drop
@@ -131,6 +134,14 @@ signoff-quad:
 
 signoff-bisr:
 	signoff run signoff/maia_bisr.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# The record of figures, runs/signoff.csv, from whole runs of their own on the
+# built layouts; the top's levels check reads the partition's run in
+# build/signoff/maia_quad.
+.PHONY: record
+record:
+	signoff run signoff/maia_quad.toml -j 4 --record --out build/signoff/record_maia_quad
+	signoff run signoff/maia_bisr.toml -j $(SIGNOFF_CORES) --record --out build/signoff/record_maia_bisr
 
 # Hand-off views
 include flow/views.mk

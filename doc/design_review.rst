@@ -311,3 +311,18 @@ has not passed.
        lists capture endpoints from its own capture session as well.
      - ``signoff run`` hold in capture and shift at SS and FF
      - R12
+   * - 28
+     - The partition's timing views carry no on-chip-variation derate inside
+       the partition: ``write_timing_model`` leaves the SDC's 5% derates out
+       of its arcs. At FF the hold arc of ``fv_bits[37]`` reads 126.7 ps in
+       the view and 139.3 ps in the partition alone with the derates, and
+       flat timing read that path from ``fv1_bits[37]`` 16.7 ps worse than
+       the top did through the view (R12: -1.5 ps flat, +15.2 ps at the top).
+       The ECO held such paths only to 14 ps.
+     - medium
+     - The top's ECO holds each hold endpoint whose path crosses a partition
+       pin to 22 ps and gives it delay cells for 28 ps. The chip team is told
+       that the block's models carry no derate either (integration notes,
+       timing at chip level).
+     - flat timing (``flat_timing.py``) in every mode at SS and FF
+     - open

@@ -271,6 +271,16 @@ and 672 to 687 ps for ``reg_clk`` at SS, and 123 to 492 ps and 395 to 403 ps at
 FF (R08 layout, changes). The chip's tree must reach ``clk`` early enough that the chip's own
 registers on the block's ports see their edge with the block's registers.
 
+The models carry no on-chip-variation derate from inside the block:
+``write_timing_model`` leaves the SDC's 5% early and late derates out of the
+arcs that it writes. The partition's models show the size of it: at FF the hold
+arc of ``fv_bits[37]`` reads 126.7 ps in the model and 139.3 ps in the
+partition alone with the derates (R12 layout). The block's models are written
+the same way, so their arcs lack the derate of the clock and data paths inside
+the block, and the chip should time hold at the block's inputs with a margin of
+5% of the block's clock insertion delay, or time the block flat from its
+netlists and SPEF, as the project's flat timing does.
+
 No models are written for ``capture`` and ``shift``, since their clocks are
 made inside the block. The chip times these modes against the budgets of the
 block's ``capture`` and ``shift`` SDC instead: every path between a block pin

@@ -31,14 +31,23 @@ proc eco_crosses_partition {path_end} {
   return 0
 }
 
-# {scene endpoint slack_ps boundary} for each endpoint under its threshold
+# {scene endpoint slack_ps boundary} for each endpoint under its threshold.
+# Every endpoint under the boundary threshold is read: R13 asked for 1,000
+# paths a group, and fv1_bits[31] at +16.6 ps in the view fell outside them
+# (flat +0.1 ps). A search that fills its count stops the session.
+set eco_path_count 200000
 proc eco_hold_ends {} {
-  global eco_threshold eco_boundary_threshold
+  global eco_threshold eco_boundary_threshold eco_path_count
   set ends {}
   set limit [sta::time_sta_ui [expr {$eco_boundary_threshold * 1e-12}]]
   foreach scene {fast slow} {
-    foreach path_end [find_timing_paths -path_delay min -scenes $scene -slack_max $limit \
-                        -group_path_count 1000 -endpoint_path_count 1] {
+    set path_ends [find_timing_paths -path_delay min -scenes $scene -slack_max $limit \
+                     -group_path_count $eco_path_count -endpoint_path_count 1]
+    if {[llength $path_ends] >= $eco_path_count} {
+      error "eco ends: $eco_path_count hold paths under $eco_boundary_threshold ps at $scene, the search may have left some out"
+    }
+    puts "eco ends: [llength $path_ends] hold endpoints under $eco_boundary_threshold ps at $scene"
+    foreach path_end $path_ends {
       set slack [expr {1e12 * [$path_end slack]}]
       set boundary [eco_crosses_partition $path_end]
       if {$slack < $eco_threshold || $boundary} {
