@@ -325,4 +325,5 @@ has not passed.
        that the block's models carry no derate either (integration notes,
        timing at chip level).
      - flat timing (``flat_timing.py``) in every mode at SS and FF
-     - open
+     - flat hold +4.0 ps at FF in func (R14, timing checks only); the
+       whole run on this fix is the release run

@@ -7,8 +7,9 @@ supply, two clocks, two resets and the test controls. Ports, registers and
 link formats are in the interface description, and operation in the
 specification.
 
-Figures come from the named runs R07 to R12. R12 is the layout that both
-levels' whole sign-off runs passed (commit ``4108d60``). Figures marked
+Figures come from the named runs R07 to R14. R12 is the layout that both
+levels' whole sign-off runs passed (commit ``4108d60``); R14 is the top's
+ECO on it, timed but not yet signed off as a whole. Figures marked
 "(changes)" are from earlier layouts with the same floorplan and may differ by
 a few microns or picoseconds in R12; they are updated with the release.
 
@@ -323,20 +324,24 @@ traced in the final netlist. The order changes with every layout run.
 Open items
 ----------
 
-These items of the last runs (R12) bear on integration.
+These items of the last runs (R12 to R14) bear on integration.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - effect on the chip
-   * - Flat timing across both levels misses hold by 1.5 ps at FF in
-       ``func`` on ``fv1_bits[37]``, ``[36]`` and ``[31]`` into ``u_quad1``;
-       the block's own sign-off, which reads the partition's view, passes
-       with +15.2 ps there
-     - the chip's hold budget on these three fail-vector inputs is 1.5 ps
-       short until the fix (a delay cell ahead of each); it changes the
-       netlist, SPEF and models
+   * - The block's and the partition's Liberty models carry no on-chip
+       variation derate from inside (see timing at chip level); R12's flat
+       timing read three fail-vector inputs 16.7 ps worse than the block's
+       own sign-off did through the partition's models
+     - the chip should keep a hold margin at the block's inputs or time the
+       block flat; the block's own closure holds paths through a partition
+       pin to 22 ps, and flat timing passes with +4.0 ps (R14)
+   * - The top's layout was routed again after R12 (R14: 22 delay cells and
+       a full reroute); no whole sign-off has run on it yet
+     - netlist, SPEF and models change from R12's; the views should be taken
+       from the release run
    * - Release 1.0 is not made
      - the views are those of R12, not of a release run from a clean checkout
 

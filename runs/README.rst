@@ -137,3 +137,23 @@ ideal clocks and placement parasitics.
      - 0 router violations; sign-off DRC pass at both levels
      - partition 21,199 die; top 135,451 die (cell area 2,881)
      - ``4108d60`` (flow ``adf26b7``)
+   * - R13
+     - ``maia_bisr``
+     - top's ECO again on R12's routed top, paths through a partition pin held to 22 ps; sign-off timing checks and flat timing only
+     - +11.1 top (sign-off timing)
+     - 0
+     - +8.1 top (sign-off timing); flat +0.1 (func, FF)
+     - 0
+     - 0 router violations
+     - top cell area not counted
+     - ``10d3b5e``
+   * - R14
+     - ``maia_bisr``
+     - as R13, with every endpoint under the threshold read; sign-off timing checks, flat timing and cell mix only
+     - +5.9 top (sign-off timing)
+     - 0
+     - +7.7 top (sign-off timing); flat +4.0 (func, FF)
+     - 0
+     - 0 router violations
+     - top cell area 2,881.5
+     - ``0effd21``

@@ -8,16 +8,22 @@ summary macros and a 128x64 record buffer) allocates spare rows, spare columns
 and single-bit ECC jointly and sends a repair record with a CRC-16 to the fuse
 controller.
 
-![maia_bisr routed, R12](runs/R12_bisr_route.png)
+![maia_bisr routed, R14](runs/R14_bisr_route.png)
 
 Both levels end **SIGNOFF PASS** in a whole run of the sign-off command at
 commit `4108d60` (R12): `maia_quad` with 28 checks passed and `maia_bisr` with
-29. Of our own checks, the strip check, cell mix, reset check, scan
-simulation and static IR of both workloads pass; flat timing across both
-levels misses hold by 1.5 ps at FF in func on three fail-vector inputs of
-`u_quad1` (listed below). **Release 1.0 is not made**: it needs `make signoff`
-from a clean checkout to pass with every own check, and flat timing does not
-yet.
+29. R12's flat timing missed hold by 1.5 ps on three fail-vector inputs,
+because the partition's timing views carry no derate inside the partition
+(design review finding 28). R13 and R14 ran the top's ECO again with a
+higher hold margin on paths through a partition pin: on R14's layout
+(commit `0effd21`) the sign-off command's timing checks pass (setup +5.9 ps,
+hold +7.7 ps) and flat timing passes (hold +4.0 ps). No whole run of the
+sign-off command has been made on R14's layout yet.
+
+**Release 1.0 is not made.** Its run, `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of `0effd21`, was started and had not ended when
+this was written; it rebuilds both levels to GDS, runs the
+sign-off command with the release bars on both and then every own check.
 
 ## Targets
 
@@ -31,13 +37,13 @@ Figures that rest on the macros' typical-only timing views are estimates.
 | die area, `maia_quad` | at most 22,000 um2 | 21,199 um2 (sign-off `goals`) | R12 | `4108d60` |
 | die area, `maia_bisr` | at most 137,000 um2 | 135,451 um2 (570.078 x 237.6 um, sign-off `goals`) | R12 | `4108d60` |
 | setup and hold, every mode, SS and FF, `maia_quad` | met | met: setup +64.8 ps, hold +4.3 ps (54 of 54 items) | R12 | `4108d60` |
-| setup and hold, every mode, SS and FF, `maia_bisr` | met | met: setup +17.3 ps (func, SS), hold +9.6 ps in func (FF), +7.8 ps in capture and shift (FF); 54 of 54 items | R12 | `4108d60` |
+| setup and hold, every mode, SS and FF, `maia_bisr` | met | R12 whole run: setup +17.3 ps (func, SS), hold +9.6 ps in func (FF), +7.8 ps in capture and shift (FF); 54 of 54 items. R14 layout, timing checks only: setup +5.9 ps (func, SS), hold +10.8 ps in func (FF), +7.7 ps in capture and shift (FF) | R12; R14 (`--only timing`) | `4108d60`; `0effd21` |
 | port skew, `maia_quad` | within 50 ps of the mean | 41.9 ps at SS, 29.7 at FF | R12 | `4108d60` |
 | port skew, `maia_bisr` | within 50 ps of the mean | 28.1 ps at SS, 22.0 at TT, 18.3 at FF | R12 | `4108d60` |
 | slew, capacitance, port buffers | Liberty limits, 320 ps | pass at both levels (top 19 of 19) | R12 | `4108d60` |
-| flat timing across both levels | met | hold -1.5 ps at FF in func (3 endpoints, `fv1_bits` into `u_quad1`), every other mode and corner met; setup met; pending | R12 (`flat_timing.py`) | `4108d60` |
-| SLVT share of cells | at most 32% per level | partition 13.05%, top 10.98% | R12 (`cell_mix.py`) | `4108d60` |
-| hold buffers | under 8% of cell area | partition 1.64%, top 7.45% | R12 (`cell_mix.py`) | `4108d60` |
+| flat timing across both levels | met | met on R14's layout: hold +4.0 ps at FF in func (`fv1_bits[60]` into `u_quad1`), setup +18.9 ps at SS; every mode and corner met (R12: hold -1.5 ps) | R14 (`flat_timing.py`) | `0effd21` |
+| SLVT share of cells | at most 32% per level | partition 13.05%, top 10.98% | R12; top R14 (`cell_mix.py`) | `4108d60`; `0effd21` |
+| hold buffers | under 8% of cell area | partition 1.64%, top 7.47% (R12: 7.45%) | R12; top R14 (`cell_mix.py`) | `4108d60`; `0effd21` |
 | static IR at 1.25x peak functional power | 3% per rail, both levels together | VDD 12.29 mV (1.95%), VSS 7.59 mV (1.20%) | R12 (`ir_drop.py`) | `4108d60` |
 | static IR at 1.25x shift power | 3% per rail, both levels together | VDD 4.16 mV (0.66%), VSS 2.51 mV (0.40%) | R12 (`ir_drop.py`) | `4108d60` |
 | static IR at the workload's power (sign-off) | 0.5% partition, 1.9% top | partition pass; top VDD 1.62% (11.35 mV at the record buffer's RAM), VSS 1.39% | R12 | `4108d60` |
@@ -64,16 +70,26 @@ low, which holds in the RTL but not in the stitched netlists.
 ## Open items
 
 `signoff/pending` lists what the last whole runs still miss, with figure and
-cause. After R12 the sign-off command passes at both levels, and these of our
-own checks or steps are open:
+cause; it is empty. These items are open:
 
-- Flat timing (`flat_timing.py`): hold -1.5 ps at FF in func on `fv1_bits[37]`,
-  `[36]` and `[31]` into `u_quad1/u_ingress.take_bits` (TNS -3.1 ps). The top
-  reads these paths through the partition's view at +15.2 ps, 16.7 ps better
-  than flat timing, and the ECO holds paths through a partition pin only to
-  14 ps. Every other mode and corner passes flat (R09: -42.7 ps).
-- Release 1.0: its run must rebuild both levels from a clean checkout and
-  pass every own check; not made while flat timing fails.
+- Release 1.0: its run from a clean checkout of `0effd21` had not ended at
+  the time of writing (see above), so no release figures stand yet. The
+  sign-off command refuses `--record` together with `--release`, so
+  `runs/signoff.csv` is renewed by `make record` in runs of their own on the
+  release's layouts.
+- The whole sign-off of the top has not run on R14's layout: R14 ran the
+  timing checks, flat timing and the cell mix only. The other figures of the
+  top in the table are R12's.
+- The partition's timing views, and so the block's, carry no on-chip
+  variation derate inside the partition (`write_timing_model` leaves the
+  SDC's derates out): at FF the hold arc of `fv_bits[37]` is 12.6 ps short
+  (design review finding 28). The top's ECO holds paths through a partition
+  pin to 22 ps to cover this, and the integration notes tell the chip team.
+- The top's worst setup path, `fuse_ready` into `u_fuse_tx.skid_data_q[2]`,
+  fell to +5.9 ps in R14 (R12: +17.3 ps). The ECO's hold swaps moved that
+  flip-flop to RVT for the hold of the scan path from its output, and judge
+  setup room only on the paths from the swapped cell's output, not on those
+  into it.
 - `hold_mend.tcl` (the delay cells for endpoints that repair leaves at global
   route) passes its margin to `find_timing_paths` in seconds where the tool
   reads ps, so it mends only endpoints under 0 ps. The ECO's scripts had the
@@ -133,13 +149,19 @@ gate) and scan stitching, the partition's abstract, the top's synthesis,
 model's tests and the tests of our own checks. It takes about 15 minutes on 15
 cores.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS (about three
-hours on 8 threads), runs `signoff run` on `maia_quad` and then on
-`maia_bisr`, and then our own checks: the top's strip check, the scan shift
-simulation of both routed levels, the four-state reset check, flat timing,
-SLVT share and hold-buffer area, and static IR for both workloads with IR maps
-under `build/ir/`. Each stage keeps its database under `build/flow/LEVEL/`
-and is rebuilt only when the content of its inputs changes.
+`make signoff` rebuilds both levels from a clean checkout to GDS on 8
+threads, runs `signoff run` on `maia_quad` and then on `maia_bisr`, and then
+our own checks: the top's strip check, the scan shift simulation of both
+routed levels, the four-state reset check, flat timing, SLVT share and
+hold-buffer area, and static IR for both workloads with IR maps under
+`build/ir/`. The top's synthesis and placement run beside the partition's
+routing, and the partition's sign-off beside the top's routing. In the
+release run the partition reached its views in 55 minutes and the top its
+detailed route 70 minutes in. Each stage keeps its database under
+`build/flow/LEVEL/` and is rebuilt only when the content of its inputs
+changes. `make signoff SIGNOFF_FLAGS=--release` is the release run; `make
+record` renews `runs/signoff.csv` from whole runs of their own on the built
+layouts, since the sign-off command does not record in a release run.
 
 `make views` builds the hand-off views of both levels (GDS, LEF, Liberty at
 SS, TT and FF, netlists, SPEF, the SDC of every mode, the north pin order, the
