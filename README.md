@@ -90,6 +90,16 @@ cause; it is empty. These items are open:
   flip-flop to RVT for the hold of the scan path from its output, and judge
   setup room only on the paths from the swapped cell's output, not on those
   into it.
+- The top's stages do not follow the content of the partition's abstract and
+  views: a partition routed again leaves the top's placement and clock tree
+  as they are, and only the top's final stage (which reads the partition's
+  GDS) is redone. After a partition change the top is rebuilt from its
+  floorplan by hand, as a clean checkout does.
+- R12's top (and so R13's and R14's) cannot be rebuilt exactly from the
+  committed files: from the same scripts and the same partition abstract, the
+  release run's top global placement came out different (the partition
+  reproduced exactly). The thread count, not pinned when R12 was placed and
+  pinned to 8 by `make signoff` now, is the likely cause; it was not tried.
 - `hold_mend.tcl` (the delay cells for endpoints that repair leaves at global
   route) passes its margin to `find_timing_paths` in seconds where the tool
   reads ps, so it mends only endpoints under 0 ps. The ECO's scripts had the
