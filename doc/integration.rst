@@ -9,7 +9,7 @@ specification.
 
 Figures come from the named runs R07 to R14. R12 is the layout that both
 levels' whole sign-off runs passed (commit ``4108d60``); R14 is the top's
-ECO on it, timed but not yet signed off as a whole. Figures marked
+ECO on it, whose whole sign-off of the top passes (commit ``a9b7775``). Figures marked
 "(changes)" are from earlier layouts with the same floorplan and may differ by
 a few microns or picoseconds in R12; they are updated with the release.
 
@@ -339,7 +339,7 @@ These items of the last runs (R12 to R14) bear on integration.
        block flat; the block's own closure holds paths through a partition
        pin to 22 ps, and flat timing passes with +4.0 ps (R14)
    * - The top's layout was routed again after R12 (R14: 22 delay cells and
-       a full reroute); no whole sign-off has run on it yet
+       a full reroute); its whole sign-off passes (R14)
      - netlist, SPEF and models change from R12's; the views should be taken
        from the release run
    * - Release 1.0 is not made

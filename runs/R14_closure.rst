@@ -8,8 +8,12 @@ the first 1,000 of each path group), then its final stage, on 8 threads.
 ``signoff run signoff/maia_bisr.toml --only timing --out
 build/signoff_r14/maia_bisr`` timed the new layout, ``flat_timing.py`` read
 both levels from that run and the partition's R12 run, and ``cell_mix.py``
-counted both levels. No whole run of the sign-off command was made on this
-layout; the release run is.
+counted both levels. Then ``signoff run signoff/maia_bisr.toml -j 7 --out
+build/signoff_r14_whole/maia_bisr`` made a whole run of the top on the same
+layout at commit ``a9b7775`` (flow unchanged since ``0effd21``), with the
+partition's R12 run as the levels check's partition: **SIGNOFF PASS
+maia_bisr**, 30 checks passed (frozen, antenna, rebuilt and faults not
+applicable), in 75 minutes.
 
 ECO
 ---
@@ -49,6 +53,11 @@ Results
   FLAT TIMING PASS
 
   maia_bisr  19690 cells, SLVT 10.98%, cell area 2881.5 um2, hold buffers 215.2 um2 (7.47%)
+
+  PASS  ir           2 of 2 items passed, 2750 s
+  PASS  drc          3 of 3 items passed, 4462 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS maia_bisr: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 .. list-table::
    :header-rows: 1

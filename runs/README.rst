@@ -149,11 +149,11 @@ ideal clocks and placement parasitics.
      - ``10d3b5e``
    * - R14
      - ``maia_bisr``
-     - as R13, with every endpoint under the threshold read; sign-off timing checks, flat timing and cell mix only
-     - +5.9 top (sign-off timing)
+     - as R13, with every endpoint under the threshold read; whole sign-off of the top, SIGNOFF PASS (30 checks), flat timing and cell mix
+     - +5.9 top (sign-off)
      - 0
-     - +7.7 top (sign-off timing); flat +4.0 (func, FF)
+     - +7.7 top (sign-off); flat +4.0 (func, FF)
      - 0
-     - 0 router violations
+     - 0 router violations; sign-off DRC pass
      - top cell area 2,881.5
-     - ``0effd21``
+     - ``a9b7775`` (flow ``0effd21``)

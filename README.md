@@ -17,13 +17,18 @@ because the partition's timing views carry no derate inside the partition
 (design review finding 28). R13 and R14 ran the top's ECO again with a
 higher hold margin on paths through a partition pin: on R14's layout
 (commit `0effd21`) the sign-off command's timing checks pass (setup +5.9 ps,
-hold +7.7 ps) and flat timing passes (hold +4.0 ps). No whole run of the
-sign-off command has been made on R14's layout yet.
+hold +7.7 ps) and flat timing passes (hold +4.0 ps), and a whole run of the
+sign-off command on R14's top ends **SIGNOFF PASS** with 30 checks passed
+(commit `a9b7775`, the partition's run being R12's).
 
 **Release 1.0 is not made.** Its run, `make signoff SIGNOFF_FLAGS=--release`
 from a clean checkout of `0effd21`, was started and had not ended when
 this was written; it rebuilds both levels to GDS, runs the
-sign-off command with the release bars on both and then every own check.
+sign-off command with the release bars on both and then every own check. In
+it the partition reproduced R12's routing (same wire length and via count)
+and `signoff run signoff/maia_quad.toml --release` ended **SIGNOFF PASS**
+with 28 checks passed (its lock check had nothing to compare in that
+checkout and was not applicable); the top was in its ECO stage.
 
 ## Targets
 
@@ -37,7 +42,7 @@ Figures that rest on the macros' typical-only timing views are estimates.
 | die area, `maia_quad` | at most 22,000 um2 | 21,199 um2 (sign-off `goals`) | R12 | `4108d60` |
 | die area, `maia_bisr` | at most 137,000 um2 | 135,451 um2 (570.078 x 237.6 um, sign-off `goals`) | R12 | `4108d60` |
 | setup and hold, every mode, SS and FF, `maia_quad` | met | met: setup +64.8 ps, hold +4.3 ps (54 of 54 items) | R12 | `4108d60` |
-| setup and hold, every mode, SS and FF, `maia_bisr` | met | R12 whole run: setup +17.3 ps (func, SS), hold +9.6 ps in func (FF), +7.8 ps in capture and shift (FF); 54 of 54 items. R14 layout, timing checks only: setup +5.9 ps (func, SS), hold +10.8 ps in func (FF), +7.7 ps in capture and shift (FF) | R12; R14 (`--only timing`) | `4108d60`; `0effd21` |
+| setup and hold, every mode, SS and FF, `maia_bisr` | met | met on R14's layout: setup +5.9 ps (func, SS), hold +10.8 ps in func (FF), +7.7 ps in capture and shift (FF); 54 of 54 items (R12: setup +17.3 ps, hold +7.8 ps) | R14 (whole run) | `a9b7775` |
 | port skew, `maia_quad` | within 50 ps of the mean | 41.9 ps at SS, 29.7 at FF | R12 | `4108d60` |
 | port skew, `maia_bisr` | within 50 ps of the mean | 28.1 ps at SS, 22.0 at TT, 18.3 at FF | R12 | `4108d60` |
 | slew, capacitance, port buffers | Liberty limits, 320 ps | pass at both levels (top 19 of 19) | R12 | `4108d60` |
@@ -77,9 +82,9 @@ cause; it is empty. These items are open:
   sign-off command refuses `--record` together with `--release`, so
   `runs/signoff.csv` is renewed by `make record` in runs of their own on the
   release's layouts.
-- The whole sign-off of the top has not run on R14's layout: R14 ran the
-  timing checks, flat timing and the cell mix only. The other figures of the
-  top in the table are R12's.
+- Of our own checks, only flat timing and the cell mix ran on R14's top;
+  the scan simulation, reset check and static IR figures of the top in the
+  table are R12's.
 - The partition's timing views, and so the block's, carry no on-chip
   variation derate inside the partition (`write_timing_model` leaves the
   SDC's derates out): at FF the hold arc of `fv_bits[37]` is 12.6 ps short
