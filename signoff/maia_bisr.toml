@@ -95,13 +95,14 @@ to = ["u_reg_port.reg_rdata"]
 reason = "loaded on the core edge that drops ack_idle_q and held until the next request; reg_clk takes it on the synchronized acknowledge"
 
 # The chains are stitched by location, so which of the register port's
-# flip-flops ends chain 3 follows the placement: reg_ack up to R11,
-# reg_rdata[18] in R12.
+# flip-flops ends chain 3 follows the placement (reg_ack up to R11 and in the
+# release's top, reg_rdata[18] in R12 to R14). The entry names the whole port
+# to hold for any placement.
 [[crossing]]
 scheme = "other"
-from = ["u_reg_port.reg_rdata[18]"]
+from = ["u_reg_port.*"]
 to = ["scan_out"]
-reason = "u_reg_port.reg_rdata[18] ends a scan chain; scan_out carries chain data only in the test modes, where reg_clk's mux passes shift_ph0"
+reason = "the register port's flip-flop that ends scan chain 3 drives scan_out[3]; scan_out carries chain data only in the test modes, where reg_clk's mux passes shift_ph0"
 
 # Fields are narrower than the 32-bit write bus. Bits outside every writable
 # field read 0 and are ignored on write, as the interface description says.

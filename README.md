@@ -57,7 +57,7 @@ Figures that rest on the macros' typical-only timing views are estimates.
 | scan chains shift and capture | every chain | pass at both levels (top 40 chains, routed) | R12 (`scan_sim.py`) | `4108d60` |
 | no control output unknown after reset | every control output | pass at both levels on RTL and on the routed netlists | R12 (`reset_check.py`) | `4108d60` |
 | coverage over all runs | 90% of lines and branches | pass at both levels (sign-off `coverage`) | R12 | `4108d60` |
-| surviving mutants | each killed or proven | five proven unobservable at the top by `make proofs` (see below) | R11 proofs | `42bba7f` |
+| surviving mutants | each killed or proven | five proven unobservable at the top by `make proofs` (see below); 26 also killed by the column tally's unit bench | R11 proofs; `tests/function` | `42bba7f`; `f019775` |
 | cells, `maia_quad` (estimate 25,000) | at most 50,000 | 30,087 at synthesis, 31,501 routed | R12 | `4108d60` |
 | cells, `maia_bisr` (estimate 15,000) | at most 30,000 | 16,307 at synthesis (sign-off `size`), 19,678 routed | R12 | `4108d60` |
 
@@ -116,9 +116,10 @@ Also open, by our reading of the runs:
 
 - Mutant 26 (the tally's `must_rows[3]` stuck at 0) is proven unobservable at
   the top's ports, but it changes the partition's summary words for a sector
-  with more must-repair rows than spare rows. A bench that drives `maia_quad`
-  alone could catch it, and the partition's mutants check still counts it as
-  a survivor.
+  with more must-repair rows than spare rows. The column tally's unit bench
+  (`tb/maia_quad_column_tally_tb.sv`, run by `make test`) kills it, but the
+  sign-off command's mutants check of the partition runs only the block's
+  bench and still counts it as a survivor.
 - Mutant 101 is proven equivalent only with `reg_clk` at most 100 MHz. At 111
   MHz a COMMIT read 10 cycles after a commit exposes it.
 - The saturated variant of finding 18 of the design review is a conservative
@@ -138,7 +139,7 @@ of `maia_bisr` by the formal proofs in `proofs/`, run with `make proofs`
 
 | mutant | result |
 | --- | --- |
-| 26, `must_rows[3]` in the tally's `rows_neg_q` | proven unobservable at the top by `proofs/m026_rows_over`. It changes the mask and the summaries only for a sector with more must-repair rows than spare rows, which the allocator ends as ROWS_OVER without reading them |
+| 26, `must_rows[3]` in the tally's `rows_neg_q` | killed by the column tally's unit bench (`tests/function`, 9 of its 32 cases fail on it), and proven unobservable at the top by `proofs/m026_rows_over`. It changes the mask and the summaries only for a sector with more must-repair rows than spare rows, which the allocator ends as ROWS_OVER without reading them |
 | 97, `start` stuck in the load of `rows_left_q` | proven equivalent by `proofs/m097_rows_left` |
 | 98, `op_ret_en` stuck in the retention slice's `en_q` | proven equivalent by `proofs/m098_ret_enable` |
 | 101, `HOLD_SAMPLE` compare inverted for `apply_from_q` | proven equivalent with `reg_clk` at most 100 MHz by `proofs/m101_apply_from` |
@@ -161,7 +162,7 @@ This is what CI runs: `signoff run --only lock,design,bench,coverage,mutants`
 at both levels, the flow of `maia_quad` through placement (with its stage
 gate) and scan stitching, the partition's abstract, the top's synthesis,
 `signoff run --early` on both levels, the floorplan check, and then the
-model's tests and the tests of our own checks. It takes about 15 minutes on 15
+model's tests, the column tally's unit bench and the tests of our own checks. It takes about 15 minutes on 15
 cores.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS on 8
