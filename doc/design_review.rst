@@ -325,5 +325,22 @@ has not passed.
        that the block's models carry no derate either (integration notes,
        timing at chip level).
      - flat timing (``flat_timing.py``) in every mode at SS and FF
-     - flat hold +4.0 ps at FF in func (R14, timing checks only); the
-       whole run on this fix is the release run
+     - open: flat hold +4.0 ps at FF in func on R14's layout, but -0.3 ps
+       on R15's, the release run. There the top reads ``fv1_bits[37]`` at
+       +22.1 ps, and the gap to flat is 22.4 ps, of which 7.6 ps comes from
+       a budget reference that flat timing takes from the mean over the
+       partitions' registers too. A fixed threshold does not hold for every
+       layout, so the boundary ECO must be driven from flat timing
+   * - 29
+     - The sign-off configuration listed the crossing from the register
+       port's flip-flop that ends scan chain 3 into ``scan_out[3]`` by that
+       flip-flop's name, ``reg_rdata[18]``. The chains are stitched by
+       location, so the name follows the placement, and in the release
+       run's top ``reg_ack`` ends the chain: ``crossings`` failed with one
+       unlisted crossing (R15).
+     - medium
+     - The entry names the whole register port, ``u_reg_port.*`` into
+       ``scan_out``, with the same reason (``scan_out`` carries chain data
+       only in the test modes).
+     - ``signoff run --only crossings`` on R14's top and on R15's
+     - passes on both (R15); the whole run passes (R15)

@@ -7,20 +7,19 @@ supply, two clocks, two resets and the test controls. Ports, registers and
 link formats are in the interface description, and operation in the
 specification.
 
-Figures come from the named runs R07 to R14. R12 is the layout that both
-levels' whole sign-off runs passed (commit ``4108d60``); R14 is the top's
-ECO on it, whose whole sign-off of the top passes (commit ``a9b7775``). Figures marked
-"(changes)" are from earlier layouts with the same floorplan and may differ by
-a few microns or picoseconds in R12; they are updated with the release.
+Figures come from R15, the release run, whose layouts both pass sign-off
+with the release bars (commit ``b63a42a``), unless another run is named. The
+views that the chip team takes are those of R15.
 
 Outline and pins
 ----------------
 
-The block is 570.078 x 237.6 um (R11). The partitions line the north
-edge below a 4.32 um strip of port buffers, quadrant 0 at the west
-(``u_quad0`` at x = 32.1 to 151.1 um, each next one 128.96 um further east), and the top's own logic and macros fill a 55 um
-strip along the south edge. Every signal pin is on M5, on the north or south edge. No pin is on the
-east or west edge. The positions below are those of the R08 layout (changes).
+The block is 570.078 x 237.6 um. The partitions line the north edge below a
+4.32 um strip of port buffers, quadrant 0 at the west (``u_quad0`` at x =
+32.160 to 151.122 um, each next one 128.928 um further east), and the top's
+own logic and macros fill a 55 um strip along the south edge. Every signal
+pin is on M5, on the north or south edge. No pin is on the east or west edge.
+The positions below are the pins' centres in R15's abstract.
 
 .. list-table::
    :header-rows: 1
@@ -30,25 +29,25 @@ east or west edge. The positions below are those of the R08 layout (changes).
      - x (um)
    * - ``fv0_*`` to ``fv3_*``, 140 each
      - north
-     - 32.1 to 147.0, 161.0 to 276.0, 290.0 to 405.0, 418.9 to 533.9
+     - 34.1 to 149.1, 163.1 to 278.1, 292.0 to 407.0, 421.0 to 536.0
    * - ``reg_*``, ``reg_clk``, ``reg_rst_n``
      - south
-     - 0.8 to 28.0
+     - 0.8 to 30.1
    * - ``scan_in``, ``scan_out`` of quadrant ``q`` (bits ``8q+8`` to ``8q+15``)
      - south
-     - inputs 30.8 to 31.5, outputs 88.9 to 93.6, each plus 128.9q
+     - inputs 32.9 to 33.6, outputs 91.0 to 95.7, each plus 128.93q
    * - ``test_mode``, ``scan_enable``
      - south
-     - 223.0
+     - 225.1 to 225.2
    * - ``clk``, ``rst_n``
      - south
-     - 257.8
+     - 259.9 to 260.0
    * - ``scan_in``, ``scan_out`` of the top (bits 0 to 7)
      - south
-     - 356.6 to 358.1
+     - 358.8 to 360.2
    * - ``fuse_*``
      - south
-     - 281.3 to 284.6
+     - 283.4 to 286.7
 
 The north pins follow the eMRAM test controller's frozen order
 (``flow/pins/north_order.txt``), which neither side may change. Within each
@@ -56,7 +55,7 @@ quadrant's group come ``fv<q>_valid``, ``fv<q>_ready``, ``fv<q>_kind``,
 ``fv<q>_last`` and ``fv<q>_row[0]`` to ``[7]`` from the west, then
 ``fv<q>_bits[0]`` to ``[127]``. Each of these ports meets one BUFx4 of the top in a strip of rows between
 the north edge and the partitions, straight under its pin, so the chip's
-drivers see a buffer input (R11). The views list every north pin with its
+drivers see a buffer input. The views list every north pin with its
 position.
 
 Layers and routing over the block
@@ -79,7 +78,7 @@ The block has one supply, VDD at 0.7 V nominal (0.63 V at SS and 0.77 V at FF,
 as the models are characterized) and VSS. Both are fed from bumps over the
 block, each bump where its rail's M9 strap (vertical) crosses its M8 strap
 (horizontal). Both straps are 1.6 um wide and 50 um apart for each rail, and
-the rails are 25 um apart. The bumps below are those of the R12 grid, unchanged since R08.
+the rails are 25 um apart. The bumps below are those of the R15 grid, unchanged since R08.
 
 .. list-table::
    :header-rows: 1
@@ -98,8 +97,10 @@ the rails are 25 um apart. The bumps below are those of the R12 grid, unchanged 
      - 24.74 + 50j, j = 0 to 4
 
 The abstract gives each rail's whole M8 and M9 straps as its supply pin. The
-block draws 160.2 mW at 1.25 times its functional peak and 35.1 mW at 1.25
-times shift power, at SS (R09, an estimate from RTL activity; changes). Two
+block draws 152.9 mW at 1.25 times its functional peak and 34.9 mW at 1.25
+times shift power, at SS. These are estimates, since the top's activity
+comes from RTL register activity (the partition's from a gate-level run of
+its routed netlist) and the macros' power only from their Liberty views. Two
 pairs of narrower M8 straps run over the south strip (R11); they carry no
 bumps, so the bump pattern stays as above.
 
@@ -126,32 +127,33 @@ static IR, Budget).
      - against 3%
    * - ``func``
      - VDD
-     - 8.53
+     - 8.52
      - 3.75
-     - 12.29 mV, 1.95%
+     - 12.27 mV, 1.95%
      - within
    * - ``func``
      - VSS
-     - 5.56
+     - 5.92
      - 2.03
-     - 7.59 mV, 1.20%
+     - 7.96 mV, 1.26%
      - within
    * - ``shift``
      - VDD
-     - 3.55
+     - 3.56
      - 0.61
-     - 4.16 mV, 0.66%
+     - 4.17 mV, 0.66%
      - within
    * - ``shift``
      - VSS
-     - 1.89
+     - 1.87
      - 0.62
-     - 2.51 mV, 0.40%
+     - 2.49 mV, 0.39%
      - within
 
-These are from R12. The worst VDD drop is at the record buffer's RAM in the
-south strip. At the workload's power, sign-off's ``ir`` check gives the top
-VDD 1.62% and VSS 1.39% against its 1.9% (R12). The views hold the IR maps of
+The worst VDD drop is at the record buffer's RAM in the south strip. At the
+workload's power, sign-off's ``ir`` check gives the top VDD 1.62% and VSS
+1.39% against its 1.9%, and the partition VDD 0.45% and VSS 0.24% against its
+0.5%. The views hold the IR maps of
 both workloads with their worst instances.
 
 Clocks and modes
@@ -258,8 +260,8 @@ and loaded with 5 fF in every mode.
 The scan ports are timed in ``func`` too, although the chains do not shift
 there, because each chain's last flip-flop drives ``scan_out`` in every mode.
 In ``func`` the budgets count from the mean clock arrival at the block's
-registers, which comes 698 ps (SS) and 409 ps (FF) after the edge at ``clk``,
-and 696 ps and 406 ps after ``reg_clk`` (R08 layout, changes).
+registers, which comes 589 ps (SS) and 345 ps (FF) after the edge at ``clk``,
+and 578 ps and 337 ps after ``reg_clk`` (sign-off ``clocks`` check).
 
 Timing at chip level
 --------------------
@@ -267,16 +269,16 @@ Timing at chip level
 In ``func`` the chip times the block with its Liberty models at SS, TT and FF.
 Their arcs count from the ``clk`` and ``reg_clk`` pins and include the block's
 clock insertion delay, which the models give as ``min_clock_tree_path`` and
-``max_clock_tree_path``. For a rising edge these are 208 to 782 ps for ``clk``
-and 672 to 687 ps for ``reg_clk`` at SS, and 123 to 492 ps and 395 to 403 ps at
-FF (R08 layout, changes). The chip's tree must reach ``clk`` early enough that the chip's own
+``max_clock_tree_path``. For a rising edge these are 212 to 688 ps for ``clk``
+and 557 to 569 ps for ``reg_clk`` at SS, and 125 to 438 ps and 327 to 334 ps at
+FF. The chip's tree must reach ``clk`` early enough that the chip's own
 registers on the block's ports see their edge with the block's registers.
 
 The models carry no on-chip-variation derate from inside the block:
 ``write_timing_model`` leaves the SDC's 5% early and late derates out of the
 arcs that it writes. The partition's models show the size of it: at FF the hold
 arc of ``fv_bits[37]`` reads 126.7 ps in the model and 139.3 ps in the
-partition alone with the derates (R12 layout). The block's models are written
+partition alone with the derates (R12's partition, which R15 repeats). The block's models are written
 the same way, so their arcs lack the derate of the clock and data paths inside
 the block, and the chip should time hold at the block's inputs with a margin of
 5% of the block's clock insertion delay, or time the block flat from its
@@ -324,7 +326,7 @@ traced in the final netlist. The order changes with every layout run.
 Open items
 ----------
 
-These items of the last runs (R12 to R14) bear on integration.
+These items of R15 bear on integration.
 
 .. list-table::
    :header-rows: 1
@@ -332,18 +334,21 @@ These items of the last runs (R12 to R14) bear on integration.
    * - item
      - effect on the chip
    * - The block's and the partition's Liberty models carry no on-chip
-       variation derate from inside (see timing at chip level); R12's flat
-       timing read three fail-vector inputs 16.7 ps worse than the block's
-       own sign-off did through the partition's models
+       variation derate from inside (see timing at chip level)
      - the chip should keep a hold margin at the block's inputs or time the
-       block flat; the block's own closure holds paths through a partition
-       pin to 22 ps, and flat timing passes with +4.0 ps (R14)
-   * - The top's layout was routed again after R12 (R14: 22 delay cells and
-       a full reroute); its whole sign-off passes (R14)
-     - netlist, SPEF and models change from R12's; the views should be taken
-       from the release run
+       block flat
+   * - Flat timing of the block misses hold at FF by 0.3 ps on
+       ``fv1_bits[37]`` and 0.1 ps on ``fv1_bits[36]``, which the block's
+       own sign-off, through the partition's models, reads at +22.1 and
+       +22.3 ps
+     - with the models, the chip sees these inputs more optimistic than
+       flat timing by about the derate of the clock path inside the block,
+       so a hold margin of 5% of the clock insertion delay at the
+       fail-vector inputs (22 ps at FF) covers them. The next layout run
+       adds delay cells there and changes every view
    * - Release 1.0 is not made
-     - the views are those of R12, not of a release run from a clean checkout
+     - the views are R15's, from a release run whose sign-off passes at both
+       levels but whose flat timing does not
 
 Views
 -----

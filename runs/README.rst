@@ -157,3 +157,13 @@ ideal clocks and placement parasitics.
      - 0 router violations; sign-off DRC pass
      - top cell area 2,881.5
      - ``a9b7775`` (flow ``0effd21``)
+   * - R15
+     - both
+     - release run, ``make signoff SIGNOFF_FLAGS=--release``: both levels built in a clean checkout, SIGNOFF PASS with the release bars at both levels (28 and 29 checks), every own check passes but flat timing; views and record
+     - +64.8 partition, +16.2 top (sign-off)
+     - 0
+     - +4.3 partition, +7.6 top (sign-off); flat -0.3 (func, FF)
+     - 0
+     - 0 router violations; sign-off DRC pass at both levels
+     - partition 21,199 die; top 135,451 die (cell area 2,886.9)
+     - ``b63a42a`` (flow ``0effd21``)

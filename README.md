@@ -8,27 +8,12 @@ summary macros and a 128x64 record buffer) allocates spare rows, spare columns
 and single-bit ECC jointly and sends a repair record with a CRC-16 to the fuse
 controller.
 
-![maia_bisr routed, R14](runs/R14_bisr_route.png)
+![maia_bisr routed, R15](runs/R15_bisr_release.png)
 
-Both levels end **SIGNOFF PASS** in a whole run of the sign-off command at
-commit `4108d60` (R12): `maia_quad` with 28 checks passed and `maia_bisr` with
-29. R12's flat timing missed hold by 1.5 ps on three fail-vector inputs,
-because the partition's timing views carry no derate inside the partition
-(design review finding 28). R13 and R14 ran the top's ECO again with a
-higher hold margin on paths through a partition pin: on R14's layout
-(commit `0effd21`) the sign-off command's timing checks pass (setup +5.9 ps,
-hold +7.7 ps) and flat timing passes (hold +4.0 ps), and a whole run of the
-sign-off command on R14's top ends **SIGNOFF PASS** with 30 checks passed
-(commit `a9b7775`, the partition's run being R12's).
-
-**Release 1.0 is not made.** Its run, `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout of `0effd21`, was started and had not ended when
-this was written; it rebuilds both levels to GDS, runs the
-sign-off command with the release bars on both and then every own check. In
-it the partition reproduced R12's routing (same wire length and via count)
-and `signoff run signoff/maia_quad.toml --release` ended **SIGNOFF PASS**
-with 28 checks passed (its lock check had nothing to compare in that
-checkout and was not applicable); the top was in its ECO stage.
+In the release run (R15), both levels end **SIGNOFF PASS** with the release
+bars: `maia_quad` with 28 checks passed and `maia_bisr` with 29. Every own
+check passes except flat timing, which misses hold by 0.3 ps at FF on two
+fail-vector inputs of `u_quad1`, so release 1.0 is not made (see below).
 
 ## Targets
 
@@ -37,64 +22,95 @@ Figures that rest on the macros' typical-only timing views are estimates.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| vector interval while accumulating | at most 2 cycles | 2.0 | R12 (bench `workload`) | `4108d60` |
-| search cycles per table line | at most 256 | 256 | R12 (bench `workload`) | `4108d60` |
-| die area, `maia_quad` | at most 22,000 um2 | 21,199 um2 (sign-off `goals`) | R12 | `4108d60` |
-| die area, `maia_bisr` | at most 137,000 um2 | 135,451 um2 (570.078 x 237.6 um, sign-off `goals`) | R12 | `4108d60` |
-| setup and hold, every mode, SS and FF, `maia_quad` | met | met: setup +64.8 ps, hold +4.3 ps (54 of 54 items) | R12 | `4108d60` |
-| setup and hold, every mode, SS and FF, `maia_bisr` | met | met on R14's layout: setup +5.9 ps (func, SS), hold +10.8 ps in func (FF), +7.7 ps in capture and shift (FF); 54 of 54 items (R12: setup +17.3 ps, hold +7.8 ps) | R14 (whole run) | `a9b7775` |
-| port skew, `maia_quad` | within 50 ps of the mean | 41.9 ps at SS, 29.7 at FF | R12 | `4108d60` |
-| port skew, `maia_bisr` | within 50 ps of the mean | 28.1 ps at SS, 22.0 at TT, 18.3 at FF | R12 | `4108d60` |
-| slew, capacitance, port buffers | Liberty limits, 320 ps | pass at both levels (top 19 of 19) | R12 | `4108d60` |
-| flat timing across both levels | met | met on R14's layout: hold +4.0 ps at FF in func (`fv1_bits[60]` into `u_quad1`), setup +18.9 ps at SS; every mode and corner met (R12: hold -1.5 ps) | R14 (`flat_timing.py`) | `0effd21` |
-| SLVT share of cells | at most 32% per level | partition 13.05%, top 10.98% | R12; top R14 (`cell_mix.py`) | `4108d60`; `0effd21` |
-| hold buffers | under 8% of cell area | partition 1.64%, top 7.47% (R12: 7.45%) | R12; top R14 (`cell_mix.py`) | `4108d60`; `0effd21` |
-| static IR at 1.25x peak functional power | 3% per rail, both levels together | VDD 12.29 mV (1.95%), VSS 7.59 mV (1.20%) | R12 (`ir_drop.py`) | `4108d60` |
-| static IR at 1.25x shift power | 3% per rail, both levels together | VDD 4.16 mV (0.66%), VSS 2.51 mV (0.40%) | R12 (`ir_drop.py`) | `4108d60` |
-| static IR at the workload's power (sign-off) | 0.5% partition, 1.9% top | partition pass; top VDD 1.62% (11.35 mV at the record buffer's RAM), VSS 1.39% | R12 | `4108d60` |
-| top supply grid connected | every pin | pass (7 of 7) | R12 | `4108d60` |
-| DRC and LVS | clean | pass at both levels (the deck on 279 of the top's 1,392 windows) | R12 | `4108d60` |
-| scan chains shift and capture | every chain | pass at both levels (top 40 chains, routed) | R12 (`scan_sim.py`) | `4108d60` |
-| no control output unknown after reset | every control output | pass at both levels on RTL and on the routed netlists | R12 (`reset_check.py`) | `4108d60` |
-| coverage over all runs | 90% of lines and branches | pass at both levels (sign-off `coverage`) | R12 | `4108d60` |
+| vector interval while accumulating | at most 2 cycles | 2.0 | R15 (bench `workload`) | `b63a42a` |
+| search cycles per table line | at most 256 | 256 | R15 (bench `workload`) | `b63a42a` |
+| die area, `maia_quad` | at most 22,000 um2 | 21,199 um2 (sign-off `goals`) | R15 | `b63a42a` |
+| die area, `maia_bisr` | at most 137,000 um2 | 135,451 um2 (570.078 x 237.6 um, sign-off `goals`) | R15 | `b63a42a` |
+| setup and hold, every mode, SS and FF, `maia_quad` | met | met: setup +64.8 ps, hold +4.3 ps (54 of 54 items) | R15 | `b63a42a` |
+| setup and hold, every mode, SS and FF, `maia_bisr` | met | met: setup +16.2 ps (func, SS), hold +7.6 ps (FF, every mode); 54 of 54 items | R15 | `b63a42a` |
+| port skew, `maia_quad` | within 50 ps of the mean | 41.9 ps at SS, 33.9 at TT, 29.7 at FF | R15 | `b63a42a` |
+| port skew, `maia_bisr` | within 50 ps of the mean | 33.1 ps at SS, 29.7 at TT, 27.3 at FF | R15 | `b63a42a` |
+| slew, capacitance, port buffers | Liberty limits, 320 ps | pass at both levels (19 of 19 items each) | R15 | `b63a42a` |
+| flat timing across both levels | met | **not met**: hold -0.3 ps at FF in func (`fv1_bits[37]` into `u_quad1`, TNS -0.4 ps), setup +10.6 ps (capture, SS); every other mode and corner met. R14's layout met it with +4.0 ps | R15 (`flat_timing.py`) | `b63a42a` |
+| SLVT share of cells | at most 32% per level | partition 13.05%, top 11.04% | R15 (`cell_mix.py`) | `b63a42a` |
+| hold buffers | under 8% of cell area | partition 1.64%, top 7.72% | R15 (`cell_mix.py`) | `b63a42a` |
+| static IR at 1.25x peak functional power | 3% per rail, both levels together | VDD 12.27 mV (1.95%), VSS 7.96 mV (1.26%) | R15 (`ir_drop.py`) | `b63a42a` |
+| static IR at 1.25x shift power | 3% per rail, both levels together | VDD 4.17 mV (0.66%), VSS 2.49 mV (0.39%) | R15 (`ir_drop.py`) | `b63a42a` |
+| static IR at the workload's power (sign-off) | 0.5% partition, 1.9% top | partition VDD 0.45%, VSS 0.24%; top VDD 1.62% (11.3 mV at the record buffer's RAM), VSS 1.39% | R15 | `b63a42a` |
+| top supply grid connected | every pin | pass (7 of 7) | R15 | `b63a42a` |
+| DRC and LVS | clean | pass at both levels (the deck on 279 of the top's 1,392 windows and 44 of the partition's 216) | R15 | `b63a42a` |
+| scan chains shift and capture | every chain | pass at both levels (partition 8 chains, top 40, routed) | R15 (`scan_sim.py`) | `b63a42a` |
+| no control output unknown after reset | every control output | pass at both levels on RTL and on the routed netlists | R15 (`reset_check.py`) | `b63a42a` |
+| coverage over all runs | 90% of lines and branches | pass at both levels (sign-off `coverage`) | R15 | `b63a42a` |
 | surviving mutants | each killed or proven | five proven unobservable at the top by `make proofs` (see below); 26 also killed by the column tally's unit bench | R11 proofs; `tests/function` | `42bba7f`; `f019775` |
-| cells, `maia_quad` (estimate 25,000) | at most 50,000 | 30,087 at synthesis, 31,501 routed | R12 | `4108d60` |
-| cells, `maia_bisr` (estimate 15,000) | at most 30,000 | 16,307 at synthesis (sign-off `size`), 19,678 routed | R12 | `4108d60` |
+| cells, `maia_quad` (estimate 25,000) | at most 50,000 | 30,087 at synthesis, 31,501 routed | R15 | `b63a42a` |
+| cells, `maia_bisr` (estimate 15,000) | at most 30,000 | 16,307 at synthesis (sign-off `size`), 19,799 routed | R15 | `b63a42a` |
 
 The partition is 21% over its cell estimate. The column tallies (two 9-bit
 counters for each of 128 columns) are about 45% of it. `CAND_LINES` moves the
 top by only 218 cells over its accepted range, so the planned 16 is kept.
 
+## Release 1.0
+
+**Release 1.0 is not made.** Its candidate is commit `b63a42a`. In R15,
+`make signoff SIGNOFF_FLAGS=--release` built both levels to GDS in a clean
+checkout of `0effd21` on 8 threads (the partition in 55 minutes, the top in
+3 hours 4 minutes). The checkout was then moved to `b63a42a`, which changes
+only one crossing entry of the top's sign-off configuration (design review
+finding 29), and the run was resumed there. No flow stage was rebuilt, since
+the content of every stage's inputs is the same, and in 1 hour 57 minutes
+`signoff run --release` ended **SIGNOFF PASS** on `maia_quad` and then on
+`maia_bisr`, followed by the own checks.
+
+Closed in R15: setup and hold in every mode at SS and FF at both levels in
+sign-off, port skew, slew and capacitance, the port buffers, DRC and LVS,
+the supply grid, the sign-off `ir` check at both levels, static IR at 1.25
+times both workloads, SLVT share and hold-buffer area at both levels, the
+scan chains, the reset check, coverage, area and cell counts.
+
+Open: flat timing holds to -0.3 ps on `fv1_bits[37]` and -0.1 ps on
+`fv1_bits[36]` at FF in `func`. The top reads these paths through the
+partition's fast view at +22.1 ps, just above the ECO's 22 ps threshold for
+paths through a partition pin. Of the 22.4 ps between the two readings,
+13.2 ps is the derate that the partition's views lack (design review finding
+28), 7.6 ps comes from the budget reference (flat, the mean `clk` arrival is
+taken over the partitions' registers too), and 1.4 ps is the clock at the
+partition pin (`runs/R15_release.rst`). The fix, a boundary hold ECO driven
+from flat timing of the routed top, needs a new layout run and a new release
+run. There is no 'tool:' row.
+
+The hand-off views of R15 are built by `make views RUN_NAME=R15` into
+`build/views/` in the release checkout (39 files, none missing). A fresh
+`make signoff` followed by `make views` builds them from the committed files.
+`runs/signoff.csv` was renewed by whole runs with `--record` on the release
+layouts (`make record`), since the sign-off command does not record in a
+release run.
+
 ## RTL freeze
 
 The RTL is frozen at commit `171f659`. Later RTL changes need a reason from a
 report, a review finding or a failing test, given in their commit message.
-Since the freeze, only the testbench changed: it no longer expects `scan_out`
-low, which holds in the RTL but not in the stitched netlists.
+Since the freeze, only the testbenches changed: the block's bench no longer
+expects `scan_out` low, which holds in the RTL but not in the stitched
+netlists, and a unit bench of the column tally was added.
 
 ## Open items
 
 `signoff/pending` lists what the last whole runs still miss, with figure and
 cause; it is empty. These items are open:
 
-- Release 1.0: its run from a clean checkout of `0effd21` had not ended at
-  the time of writing (see above), so no release figures stand yet. The
-  sign-off command refuses `--record` together with `--release`, so
-  `runs/signoff.csv` is renewed by `make record` in runs of their own on the
-  release's layouts.
-- Of our own checks, only flat timing and the cell mix ran on R14's top;
-  the scan simulation, reset check and static IR figures of the top in the
-  table are R12's.
+- Flat timing misses hold by 0.3 ps on R15's layout (see Release 1.0). R14's
+  top, from the same flow, passed with +4.0 ps.
 - The partition's timing views, and so the block's, carry no on-chip
   variation derate inside the partition (`write_timing_model` leaves the
   SDC's derates out): at FF the hold arc of `fv_bits[37]` is 12.6 ps short
   (design review finding 28). The top's ECO holds paths through a partition
   pin to 22 ps to cover this, and the integration notes tell the chip team.
-- The top's worst setup path, `fuse_ready` into `u_fuse_tx.skid_data_q[2]`,
-  fell to +5.9 ps in R14 (R12: +17.3 ps). The ECO's hold swaps moved that
-  flip-flop to RVT for the hold of the scan path from its output, and judge
-  setup room only on the paths from the swapped cell's output, not on those
-  into it.
+- The ECO's hold swaps judge setup room only on the paths from the swapped
+  cell's output, not on those into it. In R14 this cost the path from
+  `fuse_ready` into `u_fuse_tx.skid_data_q[2]` 11.4 ps (+5.9 ps left). In
+  R15 the top's worst setup path is elsewhere (+16.2 ps, inside
+  `u_allocator`).
 - The top's stages do not follow the content of the partition's abstract and
   views: a partition routed again leaves the top's placement and clock tree
   as they are, and only the top's final stage (which reads the partition's
@@ -104,7 +120,8 @@ cause; it is empty. These items are open:
   committed files: from the same scripts and the same partition abstract, the
   release run's top global placement came out different (the partition
   reproduced exactly). The thread count, not pinned when R12 was placed and
-  pinned to 8 by `make signoff` now, is the likely cause; it was not tried.
+  pinned to 8 by `make signoff` now, is the likely cause. Whether two clean
+  builds at 8 threads give the same top was not tried.
 - `hold_mend.tcl` (the delay cells for endpoints that repair leaves at global
   route) passes its margin to `find_timing_paths` in seconds where the tool
   reads ps, so it mends only endpoints under 0 ps. The ECO's scripts had the
@@ -172,8 +189,10 @@ routed levels, the four-state reset check, flat timing, SLVT share and
 hold-buffer area, and static IR for both workloads with IR maps under
 `build/ir/`. The top's synthesis and placement run beside the partition's
 routing, and the partition's sign-off beside the top's routing. In the
-release run the partition reached its views in 55 minutes and the top its
-detailed route 70 minutes in. Each stage keeps its database under
+release run (R15) the partition reached its views in 55 minutes, the top
+its detailed route after 2 hours and its final stage after 3 hours 4
+minutes, and the two sign-off runs and our own checks took 1 hour 57
+minutes more. Each stage keeps its database under
 `build/flow/LEVEL/` and is rebuilt only when the content of its inputs
 changes. `make signoff SIGNOFF_FLAGS=--release` is the release run; `make
 record` renews `runs/signoff.csv` from whole runs of their own on the built
