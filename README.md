@@ -68,8 +68,8 @@ the supply grid, the sign-off `ir` check at both levels, static IR at 1.25
 times both workloads, SLVT share and hold-buffer area at both levels, the
 scan chains, the reset check, coverage, area and cell counts.
 
-Open: flat timing holds to -0.3 ps on `fv1_bits[37]` and -0.1 ps on
-`fv1_bits[36]` at FF in `func`. The top reads these paths through the
+Open: flat timing misses hold at FF in `func` by 0.3 ps on `fv1_bits[37]`
+and by 0.1 ps on `fv1_bits[36]`. The top reads these paths through the
 partition's fast view at +22.1 ps, just above the ECO's 22 ps threshold for
 paths through a partition pin. Of the 22.4 ps between the two readings,
 13.2 ps is the derate that the partition's views lack (design review finding
@@ -81,10 +81,11 @@ run. There is no 'tool:' row.
 
 The hand-off views of R15 are built by `make views RUN_NAME=R15` into
 `build/views/` in the release checkout (39 files, none missing). A fresh
-`make signoff` followed by `make views` builds them from the committed files.
-`runs/signoff.csv` was renewed by whole runs with `--record` on the release
-layouts (`make record`), since the sign-off command does not record in a
-release run.
+`make signoff` followed by `make views` builds them from the committed files,
+although the top's layout may come out different (see Open items).
+`runs/signoff.csv` was renewed by the two whole runs with `--record` of `make
+record`, started by hand side by side on the release layouts, since the
+sign-off command does not record in a release run.
 
 ## RTL freeze
 
