@@ -120,8 +120,12 @@ from it. The budget-reference part depends on which register lies nearest the
 mean in each analysis, so it changes from layout to layout. The fix is left
 for the next layout run: either drive the boundary part of the ECO from a flat
 session of the routed top with the partitions' netlists and SPEF, or hold
-fail-vector inputs to about 30 ps. The second costs hold-buffer area on a
-level that already uses 7.72% of its 8%, so we prefer the first.
+every path through a partition pin to 30 ps. A search of R15's top at FF
+through the partition's view finds 70 such endpoints under 30 ps (30 of them
+under 26 ps). One HB1 cell each would add about 4 um2 and bring the top's
+hold-buffer share from 7.72% to about 7.85% of its 8%, and a fixed 30 ps
+would still not follow the budget reference from layout to layout, so we
+prefer the first.
 
 Record and views
 ----------------
