@@ -321,7 +321,8 @@ has not passed.
        The ECO held such paths only to 14 ps.
      - medium
      - The top's ECO holds each hold endpoint whose path crosses a partition
-       pin to 22 ps and gives it delay cells for 28 ps. The chip team is told
+       pin to 30 ps and gives it delay cells for 34 ps (22 and 28 ps up to
+       R15). The chip team is told
        that the block's models carry no derate either (integration notes,
        timing at chip level).
      - flat timing (``flat_timing.py``) in every mode at SS and FF
@@ -329,8 +330,10 @@ has not passed.
        on R15's, the release run. There the top reads ``fv1_bits[37]`` at
        +22.1 ps, and the gap to flat is 22.4 ps, of which 7.6 ps comes from
        a budget reference that flat timing takes from the mean over the
-       partitions' registers too. A fixed threshold does not hold for every
-       layout, so the boundary ECO must be driven from flat timing
+       partitions' registers too. With the threshold at 30 ps and the
+       target at 34 ps, R16 passes flat with +2.0 ps on the same routed
+       top. A fixed threshold may still fall short on another layout, which
+       a boundary ECO driven from flat timing would not
    * - 29
      - The sign-off configuration listed the crossing from the register
        port's flip-flop that ends scan chain 3 into ``scan_out[3]`` by that

@@ -344,8 +344,9 @@ These items of R15 bear on integration.
      - with the models, the chip sees these inputs more optimistic than
        flat timing by about the derate of the clock path inside the block,
        so a hold margin of 5% of the clock insertion delay at the
-       fail-vector inputs (22 ps at FF) covers them. The next layout run
-       adds delay cells there and changes every view
+       fail-vector inputs (22 ps at FF) covers them. The flow now holds
+       these paths to 30 ps (R16, flat hold +2.0 ps), so the next release
+       run adds delay cells there and changes every view
    * - Release 1.0 is not made
      - the views are R15's, from a release run whose sign-off passes at both
        levels but whose flat timing does not

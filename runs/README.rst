@@ -167,3 +167,13 @@ ideal clocks and placement parasitics.
      - 0 router violations; sign-off DRC pass at both levels
      - partition 21,199 die; top 135,451 die (cell area 2,886.9)
      - ``b63a42a`` (flow ``0effd21``)
+   * - R16
+     - ``maia_bisr``
+     - R15's routed top, ECO again with paths through a partition pin held to 30 ps; sign-off timing checks, flat timing and cell mix only
+     - +24.2 top (sign-off timing)
+     - 0
+     - +7.0 top (sign-off timing); flat +2.0 (func, FF)
+     - 0
+     - 0 router violations
+     - top cell area 2,891.0 (hold buffers 7.85%)
+     - ``b0f1409`` with the ECO's boundary threshold at 30 ps

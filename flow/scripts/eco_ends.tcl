@@ -9,13 +9,15 @@
 # (write_timing_model leaves the SDC's derates out of its arcs): at FF the
 # hold arc of fv_bits[37] reads 126.7 ps in the view, and 139.3 ps with the
 # derates in the partition alone. With the clock pin's slew, flat timing read
-# that path 16.7 ps worse than the view (R12). Those endpoints are held to
-# 22 ps and get cells for 28 ps.
+# that path 16.7 ps worse than the view (R12), and 22.4 ps worse in R15, where
+# the flat session's budget reference, the register nearest the mean clk
+# arrival over the partitions' registers too, came 7.6 ps earlier. Those
+# endpoints are held to 30 ps and get cells for 34 ps.
 
 set eco_threshold 8.0
 set eco_target 14.0
-set eco_boundary_threshold 22.0
-set eco_boundary_target 28.0
+set eco_boundary_threshold 30.0
+set eco_boundary_target 34.0
 
 proc eco_crosses_partition {path_end} {
   foreach pin [[$path_end path] pins] {

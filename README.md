@@ -14,6 +14,9 @@ In the release run (R15), both levels end **SIGNOFF PASS** with the release
 bars: `maia_quad` with 28 checks passed and `maia_bisr` with 29. Every own
 check passes except flat timing, which misses hold by 0.3 ps at FF on two
 fail-vector inputs of `u_quad1`, so release 1.0 is not made (see below).
+R16 ran the release top's ECO again with every path through a partition pin
+held to 30 ps instead of 22 ps: its sign-off timing checks and flat timing
+pass (flat hold +2.0 ps), and the flow now holds that change.
 
 ## Targets
 
@@ -31,7 +34,7 @@ Figures that rest on the macros' typical-only timing views are estimates.
 | port skew, `maia_quad` | within 50 ps of the mean | 41.9 ps at SS, 33.9 at TT, 29.7 at FF | R15 | `b63a42a` |
 | port skew, `maia_bisr` | within 50 ps of the mean | 33.1 ps at SS, 29.7 at TT, 27.3 at FF | R15 | `b63a42a` |
 | slew, capacitance, port buffers | Liberty limits, 320 ps | pass at both levels (19 of 19 items each) | R15 | `b63a42a` |
-| flat timing across both levels | met | **not met**: hold -0.3 ps at FF in func (`fv1_bits[37]` into `u_quad1`, TNS -0.4 ps), setup +10.6 ps (capture, SS); every other mode and corner met. R14's layout met it with +4.0 ps | R15 (`flat_timing.py`) | `b63a42a` |
+| flat timing across both levels | met | **not met** in the release run: hold -0.3 ps at FF in func (`fv1_bits[37]` into `u_quad1`, TNS -0.4 ps), setup +10.6 ps (capture, SS). Met on R16's top (the same layout, ECO with a 30 ps boundary threshold): hold +2.0 ps, setup +12.4 ps | R15; R16 (`flat_timing.py`) | `b63a42a`; `b0f1409` with the threshold change |
 | SLVT share of cells | at most 32% per level | partition 13.05%, top 11.04% | R15 (`cell_mix.py`) | `b63a42a` |
 | hold buffers | under 8% of cell area | partition 1.64%, top 7.72% | R15 (`cell_mix.py`) | `b63a42a` |
 | static IR at 1.25x peak functional power | 3% per rail, both levels together | VDD 12.27 mV (1.95%), VSS 7.96 mV (1.26%) | R15 (`ir_drop.py`) | `b63a42a` |
@@ -75,9 +78,13 @@ paths through a partition pin. Of the 22.4 ps between the two readings,
 13.2 ps is the derate that the partition's views lack (design review finding
 28), 7.6 ps comes from the budget reference (flat, the mean `clk` arrival is
 taken over the partitions' registers too), and 1.4 ps is the clock at the
-partition pin (`runs/R15_release.rst`). The fix, a boundary hold ECO driven
-from flat timing of the routed top, needs a new layout run and a new release
-run. There is no 'tool:' row.
+partition pin (`runs/R15_release.rst`). R16 redid the top's ECO on R15's
+routed top with the boundary threshold at 30 ps (115 delay cells instead of
+49): the sign-off command's timing checks pass (setup +24.2 ps, hold +7.0
+ps), flat timing passes with hold +2.0 ps, and the hold buffers take 7.85%
+of the top's cell area (`runs/R16_closure.rst`). The flow holds this change
+from the commit that records R16 on, so release 1.0 needs a new release run
+from the current commit. There is no 'tool:' row.
 
 The hand-off views of R15 are built by `make views RUN_NAME=R15` into
 `build/views/` in the release checkout (39 files, none missing). A fresh
@@ -100,13 +107,17 @@ netlists, and a unit bench of the column tally was added.
 `signoff/pending` lists what the last whole runs still miss, with figure and
 cause; it is empty. These items are open:
 
-- Flat timing misses hold by 0.3 ps on R15's layout (see Release 1.0). R14's
-  top, from the same flow, passed with +4.0 ps.
+- Flat timing misses hold by 0.3 ps on R15's layout (see Release 1.0). R16
+  passes with the ECO's boundary threshold at 30 ps, but that is a fixed
+  margin: the budget reference of the flat session moves with the layout, and
+  a boundary ECO driven from flat timing would follow it. At 30 ps the top's
+  hold buffers take 7.85% of its 8%.
 - The partition's timing views, and so the block's, carry no on-chip
   variation derate inside the partition (`write_timing_model` leaves the
   SDC's derates out): at FF the hold arc of `fv_bits[37]` is 12.6 ps short
   (design review finding 28). The top's ECO holds paths through a partition
-  pin to 22 ps to cover this, and the integration notes tell the chip team.
+  pin to 30 ps to cover this (22 ps up to R15), and the integration notes
+  tell the chip team.
 - The ECO's hold swaps judge setup room only on the paths from the swapped
   cell's output, not on those into it. In R14 this cost the path from
   `fuse_ready` into `u_fuse_tx.skid_data_q[2]` 11.4 ps (+5.9 ps left). In
