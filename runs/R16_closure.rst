@@ -79,10 +79,20 @@ Results
 The setup gain at SS is on a path inside ``u_allocator`` that no delay cell
 touches, so it comes from the full reroute, not from the change. The hold-buffer share is within its 8%, but only 0.15% is left.
 
-Not run on R16: the whole sign-off of the top (only its timing group), the
-top's scan simulation, reset check and static IR, and the views. R16 is not a
-release: release 1.0 needs a new release run from the commit that holds this
-change.
+After the commit that holds this change, our own checks ran on R16's top
+as well (``make scan-sim-bisr reset-check ir-drop`` in the same checkout)::
+
+  PASS every chain shifts its length with its parity, before and after capture, and the routed netlist captures what the stitched one does
+  PASS 7 control outputs are 0 or 1 from the first edge after reset on
+  Static IR, workload func, corner SS (0.63 V), 1.25 x workload power
+  VDD       8.52          3.75    12.27    1.95      3.0
+  VSS       5.92          2.03     7.96    1.26      3.0
+  PASS every rail within the limit
+
+Not run on R16, or not finished when this was written: the whole sign-off of
+the top (only its timing group ran), static IR of the shift workload, and the
+views. R16 is not a release: release 1.0 needs a new release run from the
+commit that holds this change.
 
 .. image:: R16_bisr_route.png
    :width: 700
