@@ -88,8 +88,9 @@ from the current commit. There is no 'tool:' row.
 
 The hand-off views of R15 are built by `make views RUN_NAME=R15` into
 `build/views/` in the release checkout (39 files, none missing). A fresh
-`make signoff` followed by `make views` builds them from the committed files,
-although the top's layout may come out different (see Open items).
+`make signoff` followed by `make views` builds views from the committed files,
+but with the ECO's new threshold (R16) and a top placement that may differ
+(see Open items), so they will not be R15's.
 `runs/signoff.csv` was renewed by the two whole runs with `--record` of `make
 record`, started by hand side by side on the release layouts, since the
 sign-off command does not record in a release run.
