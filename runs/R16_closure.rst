@@ -89,9 +89,16 @@ as well (``make scan-sim-bisr reset-check ir-drop`` in the same checkout)::
   VSS       5.92          2.03     7.96    1.26      3.0
   PASS every rail within the limit
 
-Not run on R16, or not finished when this was written: the whole sign-off of
-the top (only its timing group ran), static IR of the shift workload, and the
-views. R16 is not a release: release 1.0 needs a new release run from the
+Static IR of the shift workload (``make ir-drop``, the same checkout) ended
+after that commit, with the same figures as R15::
+
+  Static IR, workload shift, corner SS (0.63 V), 1.25 x workload power
+  VDD       3.56          0.61     4.17    0.66      3.0
+  VSS       1.87          0.62     2.49    0.39      3.0
+  PASS every rail within the limit
+
+Not run on R16: the whole sign-off of the top (only its timing group ran)
+and the views. R16 is not a release: release 1.0 needs a new release run from the
 commit that holds this change.
 
 .. image:: R16_bisr_route.png
