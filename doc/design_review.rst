@@ -326,14 +326,14 @@ has not passed.
        that the block's models carry no derate either (integration notes,
        timing at chip level).
      - flat timing (``flat_timing.py``) in every mode at SS and FF
-     - open: flat hold +4.0 ps at FF in func on R14's layout, but -0.3 ps
-       on R15's, the release run. There the top reads ``fv1_bits[37]`` at
-       +22.1 ps, and the gap to flat is 22.4 ps, of which 7.6 ps comes from
-       a budget reference that flat timing takes from the mean over the
-       partitions' registers too. With the threshold at 30 ps and the
-       target at 34 ps, R16 passes flat with +2.0 ps on the same routed
-       top. A fixed threshold may still fall short on another layout, which
-       a boundary ECO driven from flat timing would not
+     - passes in R17, the release run: flat hold +2.0 ps at FF in func
+       (+5.3 ps on a fail-vector input). R15, with the threshold at 22 ps,
+       missed by 0.3 ps: there the top read ``fv1_bits[37]`` at +22.1 ps,
+       and the gap to flat was 22.4 ps, of which 7.6 ps came from a budget
+       reference that flat timing takes from the mean over the partitions'
+       registers too. The views still carry no derate, and a fixed
+       threshold may fall short on another layout, which a boundary ECO
+       driven from flat timing would not (open item)
    * - 29
      - The sign-off configuration listed the crossing from the register
        port's flip-flop that ends scan chain 3 into ``scan_out[3]`` by that
@@ -346,4 +346,4 @@ has not passed.
        ``scan_out``, with the same reason (``scan_out`` carries chain data
        only in the test modes).
      - ``signoff run --only crossings`` on R14's top and on R15's
-     - passes on both (R15); the whole run passes (R15)
+     - passes on both (R15); the whole run passes (R15, R17)

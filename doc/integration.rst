@@ -7,9 +7,10 @@ supply, two clocks, two resets and the test controls. Ports, registers and
 link formats are in the interface description, and operation in the
 specification.
 
-Figures come from R15, the release run, whose layouts both pass sign-off
-with the release bars (commit ``b63a42a``), unless another run is named. The
-views that the chip team takes are those of R15.
+Figures come from R17, the release run of release 1.0, whose layouts both
+pass sign-off with the release bars and every own check (commit
+``3711817``), unless another run is named. The views that the chip team
+takes are those of R17.
 
 Outline and pins
 ----------------
@@ -19,7 +20,7 @@ The block is 570.078 x 237.6 um. The partitions line the north edge below a
 32.160 to 151.122 um, each next one 128.928 um further east), and the top's
 own logic and macros fill a 55 um strip along the south edge. Every signal
 pin is on M5, on the north or south edge. No pin is on the east or west edge.
-The positions below are the pins' centres in R15's abstract.
+The positions below are the pins' centres in R17's abstract.
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +79,7 @@ The block has one supply, VDD at 0.7 V nominal (0.63 V at SS and 0.77 V at FF,
 as the models are characterized) and VSS. Both are fed from bumps over the
 block, each bump where its rail's M9 strap (vertical) crosses its M8 strap
 (horizontal). Both straps are 1.6 um wide and 50 um apart for each rail, and
-the rails are 25 um apart. The bumps below are those of the R15 grid, unchanged since R08.
+the rails are 25 um apart. The bumps below are those of the R17 grid, unchanged since R08.
 
 .. list-table::
    :header-rows: 1
@@ -260,8 +261,8 @@ and loaded with 5 fF in every mode.
 The scan ports are timed in ``func`` too, although the chains do not shift
 there, because each chain's last flip-flop drives ``scan_out`` in every mode.
 In ``func`` the budgets count from the mean clock arrival at the block's
-registers, which comes 589 ps (SS) and 345 ps (FF) after the edge at ``clk``,
-and 578 ps and 337 ps after ``reg_clk`` (sign-off ``clocks`` check).
+registers, which comes 590 ps (SS) and 345 ps (FF) after the edge at ``clk``,
+and 578 ps and 338 ps after ``reg_clk`` (sign-off ``clocks`` check).
 
 Timing at chip level
 --------------------
@@ -269,8 +270,8 @@ Timing at chip level
 In ``func`` the chip times the block with its Liberty models at SS, TT and FF.
 Their arcs count from the ``clk`` and ``reg_clk`` pins and include the block's
 clock insertion delay, which the models give as ``min_clock_tree_path`` and
-``max_clock_tree_path``. For a rising edge these are 212 to 688 ps for ``clk``
-and 557 to 569 ps for ``reg_clk`` at SS, and 125 to 438 ps and 327 to 334 ps at
+``max_clock_tree_path``. For a rising edge these are 213 to 687 ps for ``clk``
+and 557 to 570 ps for ``reg_clk`` at SS, and 126 to 438 ps and 328 to 334 ps at
 FF. The chip's tree must reach ``clk`` early enough that the chip's own
 registers on the block's ports see their edge with the block's registers.
 
@@ -278,7 +279,7 @@ The models carry no on-chip-variation derate from inside the block:
 ``write_timing_model`` leaves the SDC's 5% early and late derates out of the
 arcs that it writes. The partition's models show the size of it: at FF the hold
 arc of ``fv_bits[37]`` reads 126.7 ps in the model and 139.3 ps in the
-partition alone with the derates (R12's partition, which R15 repeats). The block's models are written
+partition alone with the derates (R12's partition, which R17 repeats). The block's models are written
 the same way, so their arcs lack the derate of the clock and data paths inside
 the block, and the chip should time hold at the block's inputs with a margin of
 5% of the block's clock insertion delay, or time the block flat from its
@@ -326,7 +327,7 @@ traced in the final netlist. The order changes with every layout run.
 Open items
 ----------
 
-These items of R15 bear on integration.
+These items of R17 bear on integration.
 
 .. list-table::
    :header-rows: 1
@@ -337,19 +338,13 @@ These items of R15 bear on integration.
        variation derate from inside (see timing at chip level)
      - the chip should keep a hold margin at the block's inputs or time the
        block flat
-   * - Flat timing of the block misses hold at FF by 0.3 ps on
-       ``fv1_bits[37]`` and 0.1 ps on ``fv1_bits[36]``, which the block's
-       own sign-off, through the partition's models, reads at +22.1 and
-       +22.3 ps
-     - with the models, the chip sees these inputs more optimistic than
-       flat timing by about the derate of the clock path inside the block,
-       so a hold margin of 5% of the clock insertion delay at the
-       fail-vector inputs (22 ps at FF) covers them. The flow now holds
-       these paths to 30 ps (R16, flat hold +2.0 ps), so the next release
-       run adds delay cells there and changes every view
-   * - Release 1.0 is not made
-     - the views are R15's, from a release run whose sign-off passes at both
-       levels but whose flat timing does not
+   * - The block's own flat timing passes hold at FF by 2.0 ps (+5.3 ps on
+       the fail-vector inputs), because its ECO holds every path through a
+       partition pin to 30 ps as read through the partition's models; with
+       22 ps (R15) flat timing missed by 0.3 ps
+     - the block's hold margin inside is small; a chip that times the block
+       flat sees the same figure, and one that uses the models should keep
+       the margin above at the block's inputs
 
 Views
 -----
@@ -393,7 +388,7 @@ Each level's models are written one corner a session, because with several
 corners loaded the fast model takes the slow clock-to-output, and the top's
 model of a corner reads the partition's model of the same corner. The clock
 ports have no driving cell there, because it would be counted into every arc.
-The area in the models (51,084 um2 for the top) is not the outline's, which
+The area in the models (51,231 um2 for the top) is not the outline's, which
 must be taken from the abstract.
 
 ``write_abstract_lef`` gives the M9 straps as supply pins, but of M8 only the

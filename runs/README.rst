@@ -177,3 +177,13 @@ ideal clocks and placement parasitics.
      - 0 router violations
      - top cell area 2,891.0 (hold buffers 7.85%)
      - ``b0f1409`` with the ECO's boundary threshold at 30 ps
+   * - R17
+     - both
+     - release run of release 1.0, ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout: SIGNOFF PASS with the release bars at both levels (28 and 29 checks), every own check passes, flat timing included; the same layouts as R16's top and R12's partition; views and record
+     - +64.8 partition, +24.2 top (sign-off); flat +12.4
+     - 0
+     - +4.3 partition, +7.0 top (sign-off); flat +2.0 (func, FF)
+     - 0
+     - 0 router violations; sign-off DRC pass at both levels
+     - partition 21,199 die; top 135,451 die (cell area 2,891.0, hold buffers 7.85%)
+     - ``3711817``

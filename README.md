@@ -8,15 +8,12 @@ summary macros and a 128x64 record buffer) allocates spare rows, spare columns
 and single-bit ECC jointly and sends a repair record with a CRC-16 to the fuse
 controller.
 
-![maia_bisr routed, R15](runs/R15_bisr_release.png)
+![maia_bisr routed, R17 (the same layout as R16)](runs/R16_bisr_route.png)
 
-In the release run (R15), both levels end **SIGNOFF PASS** with the release
-bars: `maia_quad` with 28 checks passed and `maia_bisr` with 29. Every own
-check passes except flat timing, which misses hold by 0.3 ps at FF on two
-fail-vector inputs of `u_quad1`, so release 1.0 is not made (see below).
-R16 ran the release top's ECO again with every path through a partition pin
-held to 30 ps instead of 22 ps: its sign-off timing checks and flat timing
-pass (flat hold +2.0 ps), and the flow now holds that change.
+**Release 1.0** is commit `3711817`. In its release run (R17), from a clean
+checkout, both levels end **SIGNOFF PASS** with the release bars
+(`maia_quad` with 28 checks passed, `maia_bisr` with 29) and every own check
+passes, flat timing across both levels included (see below).
 
 ## Targets
 
@@ -25,29 +22,29 @@ Figures that rest on the macros' typical-only timing views are estimates.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| vector interval while accumulating | at most 2 cycles | 2.0 | R15 (bench `workload`) | `b63a42a` |
-| search cycles per table line | at most 256 | 256 | R15 (bench `workload`) | `b63a42a` |
-| die area, `maia_quad` | at most 22,000 um2 | 21,199 um2 (sign-off `goals`) | R15 | `b63a42a` |
-| die area, `maia_bisr` | at most 137,000 um2 | 135,451 um2 (570.078 x 237.6 um, sign-off `goals`) | R15 | `b63a42a` |
-| setup and hold, every mode, SS and FF, `maia_quad` | met | met: setup +64.8 ps, hold +4.3 ps (54 of 54 items) | R15 | `b63a42a` |
-| setup and hold, every mode, SS and FF, `maia_bisr` | met | met: setup +16.2 ps (func, SS), hold +7.6 ps (FF, every mode); 54 of 54 items | R15 | `b63a42a` |
-| port skew, `maia_quad` | within 50 ps of the mean | 41.9 ps at SS, 33.9 at TT, 29.7 at FF | R15 | `b63a42a` |
-| port skew, `maia_bisr` | within 50 ps of the mean | 33.1 ps at SS, 29.7 at TT, 27.3 at FF | R15 | `b63a42a` |
-| slew, capacitance, port buffers | Liberty limits, 320 ps | pass at both levels (19 of 19 items each) | R15 | `b63a42a` |
-| flat timing across both levels | met | **not met** in the release run: hold -0.3 ps at FF in func (`fv1_bits[37]` into `u_quad1`, TNS -0.4 ps), setup +10.6 ps (capture, SS). Met on R16's top (the same layout, ECO with a 30 ps boundary threshold): hold +2.0 ps, setup +12.4 ps | R15; R16 (`flat_timing.py`) | `b63a42a`; `b0f1409` with the threshold change |
-| SLVT share of cells | at most 32% per level | partition 13.05%, top 11.04% | R15 (`cell_mix.py`) | `b63a42a` |
-| hold buffers | under 8% of cell area | partition 1.64%, top 7.72% | R15 (`cell_mix.py`) | `b63a42a` |
-| static IR at 1.25x peak functional power | 3% per rail, both levels together | VDD 12.27 mV (1.95%), VSS 7.96 mV (1.26%) | R15 (`ir_drop.py`) | `b63a42a` |
-| static IR at 1.25x shift power | 3% per rail, both levels together | VDD 4.17 mV (0.66%), VSS 2.49 mV (0.39%) | R15 (`ir_drop.py`) | `b63a42a` |
-| static IR at the workload's power (sign-off) | 0.5% partition, 1.9% top | partition VDD 0.45%, VSS 0.24%; top VDD 1.62% (11.3 mV at the record buffer's RAM), VSS 1.39% | R15 | `b63a42a` |
-| top supply grid connected | every pin | pass (7 of 7) | R15 | `b63a42a` |
-| DRC and LVS | clean | pass at both levels (the deck on 279 of the top's 1,392 windows and 44 of the partition's 216) | R15 | `b63a42a` |
-| scan chains shift and capture | every chain | pass at both levels (partition 8 chains, top 40, routed) | R15 (`scan_sim.py`) | `b63a42a` |
-| no control output unknown after reset | every control output | pass at both levels on RTL and on the routed netlists | R15 (`reset_check.py`) | `b63a42a` |
-| coverage over all runs | 90% of lines and branches | pass at both levels (sign-off `coverage`) | R15 | `b63a42a` |
+| vector interval while accumulating | at most 2 cycles | 2.0 | R17 (bench `workload`) | `3711817` |
+| search cycles per table line | at most 256 | 256 | R17 (bench `workload`) | `3711817` |
+| die area, `maia_quad` | at most 22,000 um2 | 21,199 um2 (sign-off `goals`) | R17 | `3711817` |
+| die area, `maia_bisr` | at most 137,000 um2 | 135,451 um2 (570.078 x 237.6 um, sign-off `goals`) | R17 | `3711817` |
+| setup and hold, every mode, SS and FF, `maia_quad` | met | met: setup +64.8 ps, hold +4.3 ps (54 of 54 items) | R17 | `3711817` |
+| setup and hold, every mode, SS and FF, `maia_bisr` | met | met: setup +24.2 ps (func, SS), hold +7.0 ps (FF, every mode); 54 of 54 items | R17 | `3711817` |
+| port skew, `maia_quad` | within 50 ps of the mean | 41.9 ps at SS, 33.9 at TT, 29.7 at FF | R17 | `3711817` |
+| port skew, `maia_bisr` | within 50 ps of the mean | 33.2 ps at SS, 29.8 at TT, 27.5 at FF | R17 | `3711817` |
+| slew, capacitance, port buffers | Liberty limits, 320 ps | pass at both levels (19 of 19 items each) | R17 | `3711817` |
+| flat timing across both levels | met | met: hold +2.0 ps (func, FF), +5.3 ps on a fail-vector input; setup +12.4 ps (capture, SS) | R17 (`flat_timing.py`) | `3711817` |
+| SLVT share of cells | at most 32% per level | partition 13.05%, top 11.00% | R17 (`cell_mix.py`) | `3711817` |
+| hold buffers | under 8% of cell area | partition 1.64%, top 7.85% | R17 (`cell_mix.py`) | `3711817` |
+| static IR at 1.25x peak functional power | 3% per rail, both levels together | VDD 12.27 mV (1.95%), VSS 7.96 mV (1.26%) | R17 (`ir_drop.py`) | `3711817` |
+| static IR at 1.25x shift power | 3% per rail, both levels together | VDD 4.17 mV (0.66%), VSS 2.49 mV (0.39%) | R17 (`ir_drop.py`) | `3711817` |
+| static IR at the workload's power (sign-off) | 0.5% partition, 1.9% top | partition VDD 0.45%, VSS 0.24%; top VDD 1.62% (11.3 mV at the record buffer's RAM), VSS 1.39% | R17 | `3711817` |
+| top supply grid connected | every pin | pass (7 of 7) | R17 | `3711817` |
+| DRC and LVS | clean | pass at both levels (the deck on 279 of the top's 1,392 windows and 44 of the partition's 216) | R17 | `3711817` |
+| scan chains shift and capture | every chain | pass at both levels (partition 8 chains, top 40, routed) | R17 (`scan_sim.py`) | `3711817` |
+| no control output unknown after reset | every control output | pass at both levels on RTL and on the routed netlists | R17 (`reset_check.py`) | `3711817` |
+| coverage over all runs | 90% of lines and branches | pass at both levels (sign-off `coverage`) | R17 | `3711817` |
 | surviving mutants | each killed or proven | five proven unobservable at the top by `make proofs` (see below); 26 also killed by the column tally's unit bench | R11 proofs; `tests/function` | `42bba7f`; `f019775` |
-| cells, `maia_quad` (estimate 25,000) | at most 50,000 | 30,087 at synthesis, 31,501 routed | R15 | `b63a42a` |
-| cells, `maia_bisr` (estimate 15,000) | at most 30,000 | 16,307 at synthesis (sign-off `size`), 19,799 routed | R15 | `b63a42a` |
+| cells, `maia_quad` (estimate 25,000) | at most 50,000 | 30,087 at synthesis, 31,501 routed | R17 | `3711817` |
+| cells, `maia_bisr` (estimate 15,000) | at most 30,000 | 16,307 at synthesis (sign-off `size`), 19,865 routed | R17 | `3711817` |
 
 The partition is 21% over its cell estimate. The column tallies (two 9-bit
 counters for each of 128 columns) are about 45% of it. `CAND_LINES` moves the
@@ -55,45 +52,39 @@ top by only 218 cells over its accepted range, so the planned 16 is kept.
 
 ## Release 1.0
 
-**Release 1.0 is not made.** Its candidate is commit `b63a42a`. In R15,
-`make signoff SIGNOFF_FLAGS=--release` built both levels to GDS in a clean
-checkout of `0effd21` on 8 threads (the partition in 55 minutes, the top in
-3 hours 4 minutes). The checkout was then moved to `b63a42a`, which changes
-only one crossing entry of the top's sign-off configuration (design review
-finding 29), and the run was resumed there. No flow stage was rebuilt, since
-the content of every stage's inputs is the same, and in 1 hour 57 minutes
+**Release 1.0 is commit `3711817`.** In R17, `make signoff
+SIGNOFF_FLAGS=--release` ran in a clean checkout of that commit with an empty
+build folder, on 8 threads, in 3 hours 54 minutes: the partition reached its
+views in 56 minutes, the top its final stage after 2 hours 40 minutes, and
 `signoff run --release` ended **SIGNOFF PASS** on `maia_quad` and then on
-`maia_bisr`, followed by the own checks.
+`maia_bisr`, followed by every own check, all passing
+(`runs/R17_release.rst`). The commits after it change only records and
+documents.
 
-Closed in R15: setup and hold in every mode at SS and FF at both levels in
-sign-off, port skew, slew and capacitance, the port buffers, DRC and LVS,
-the supply grid, the sign-off `ir` check at both levels, static IR at 1.25
-times both workloads, SLVT share and hold-buffer area at both levels, the
-scan chains, the reset check, coverage, area and cell counts.
+Closed in R17: setup and hold in every mode at SS and FF at both levels in
+sign-off and flat across both levels, port skew, slew and capacitance, the
+port buffers, DRC and LVS, the supply grid, the sign-off `ir` check at both
+levels, static IR at 1.25 times both workloads, SLVT share and hold-buffer
+area at both levels, the scan chains, the reset check, coverage, area and
+cell counts: every target in the table above.
 
-Open: flat timing misses hold at FF in `func` by 0.3 ps on `fv1_bits[37]`
-and by 0.1 ps on `fv1_bits[36]`. The top reads these paths through the
-partition's fast view at +22.1 ps, just above the ECO's 22 ps threshold for
-paths through a partition pin. Of the 22.4 ps between the two readings,
-13.2 ps is the derate that the partition's views lack (design review finding
-28), 7.6 ps comes from the budget reference (flat, the mean `clk` arrival is
-taken over the partitions' registers too), and 1.4 ps is the clock at the
-partition pin (`runs/R15_release.rst`). R16 redid the top's ECO on R15's
-routed top with the boundary threshold at 30 ps (115 delay cells instead of
-49): the sign-off command's timing checks pass (setup +24.2 ps, hold +7.0
-ps), flat timing passes with hold +2.0 ps, and the hold buffers take 7.85%
-of the top's cell area (`runs/R16_closure.rst`). The flow holds this change
-from the commit that records R16 on, so release 1.0 needs a new release run
-from the current commit. There is no 'tool:' row.
+Open: no target is missed, and `signoff/pending` is empty, so there is no
+'tool:' row. The margins and weaknesses under Open items stay, the closest
+being the top's hold-buffer area (7.85% against 8%) and flat hold (+2.0 ps),
+which rests on a fixed 30 ps boundary threshold in the top's ECO.
 
-The hand-off views of R15 are built by `make views RUN_NAME=R15` into
-`build/views/` in the release checkout (39 files, none missing). A fresh
-`make signoff` followed by `make views` builds views from the committed files,
-but with the ECO's new threshold (R16) and a top placement that may differ
-(see Open items), so they will not be R15's.
-`runs/signoff.csv` was renewed by the two whole runs with `--record` of `make
-record`, started by hand side by side on the release layouts, since the
-sign-off command does not record in a release run.
+R17's top is R16's layout: two clean builds at 8 threads (R15 and R17)
+gave the same partition and the same top up to detailed routing, and R17's
+ECO equals the one that R16 ran on R15's routed top (same logs and
+netlists). A new checkout at 8 threads should therefore rebuild this
+layout with `make signoff`; a third build was not run.
+
+The hand-off views of release 1.0 are built by `make views RUN_NAME=R17`
+into `build/views/` of the release checkout (39 files, none missing,
+with a manifest of each file's run, commit and checksum). `runs/signoff.csv`
+was renewed by whole runs with `--record` on R17's layouts (`make record`'s
+two commands, started by hand beside the own checks), since the sign-off
+command does not record in a release run.
 
 ## RTL freeze
 
@@ -108,11 +99,13 @@ netlists, and a unit bench of the column tally was added.
 `signoff/pending` lists what the last whole runs still miss, with figure and
 cause; it is empty. These items are open:
 
-- Flat timing misses hold by 0.3 ps on R15's layout (see Release 1.0). R16
-  passes with the ECO's boundary threshold at 30 ps, but that is a fixed
-  margin: the budget reference of the flat session moves with the layout, and
-  a boundary ECO driven from flat timing would follow it. At 30 ps the top's
-  hold buffers take 7.85% of its 8%.
+- Flat hold passes by 2.0 ps (R17) because the top's ECO holds every hold
+  path through a partition pin to 30 ps. That is a fixed margin: R15, with
+  22 ps, missed by 0.3 ps, since the gap between the top's reading through
+  the partition's view and flat timing (22.4 ps there) depends on which
+  register lies nearest the mean clock arrival in each analysis, and so on
+  the layout (`runs/R15_release.rst`). A boundary ECO driven from flat timing
+  would follow it. At 30 ps the top's hold buffers take 7.85% of its 8%.
 - The partition's timing views, and so the block's, carry no on-chip
   variation derate inside the partition (`write_timing_model` leaves the
   SDC's derates out): at FF the hold arc of `fv_bits[37]` is 12.6 ps short
@@ -122,7 +115,7 @@ cause; it is empty. These items are open:
 - The ECO's hold swaps judge setup room only on the paths from the swapped
   cell's output, not on those into it. In R14 this cost the path from
   `fuse_ready` into `u_fuse_tx.skid_data_q[2]` 11.4 ps (+5.9 ps left). In
-  R15 the top's worst setup path is elsewhere (+16.2 ps, inside
+  R17 the top's worst setup path is elsewhere (+24.2 ps, inside
   `u_allocator`).
 - The top's stages do not follow the content of the partition's abstract and
   views: a partition routed again leaves the top's placement and clock tree
@@ -130,11 +123,13 @@ cause; it is empty. These items are open:
   GDS) is redone. After a partition change the top is rebuilt from its
   floorplan by hand, as a clean checkout does.
 - R12's top (and so R13's and R14's) cannot be rebuilt exactly from the
-  committed files: from the same scripts and the same partition abstract, the
-  release run's top global placement came out different (the partition
-  reproduced exactly). The thread count, not pinned when R12 was placed and
-  pinned to 8 by `make signoff` now, is the likely cause. Whether two clean
-  builds at 8 threads give the same top was not tried.
+  committed files: from the same scripts and the same partition abstract,
+  R15's top global placement came out different (the partition reproduced
+  exactly). The thread count, not pinned when R12 was placed and pinned to 8
+  by `make signoff` now, is the likely cause. Two clean builds at 8 threads,
+  R15 and R17, gave the same top through detailed routing (the databases
+  differ in 10 bytes or fewer, untraced, with equal placement, logs and
+  netlists); a build at another thread count was not tried.
 - `hold_mend.tcl` (the delay cells for endpoints that repair leaves at global
   route) passes its margin to `find_timing_paths` in seconds where the tool
   reads ps, so it mends only endpoints under 0 ps. The ECO's scripts had the
@@ -202,10 +197,10 @@ routed levels, the four-state reset check, flat timing, SLVT share and
 hold-buffer area, and static IR for both workloads with IR maps under
 `build/ir/`. The top's synthesis and placement run beside the partition's
 routing, and the partition's sign-off beside the top's routing. In the
-release run (R15) the partition reached its views in 55 minutes, the top
-its detailed route after 2 hours and its final stage after 3 hours 4
-minutes, and the two sign-off runs and our own checks took 1 hour 57
-minutes more. Each stage keeps its database under
+release run (R17) the partition reached its views in 56 minutes, the top
+its detailed route after 1 hour 51 minutes and its final stage after 2 hours
+40 minutes, and the top's sign-off and our own checks took 1 hour 14
+minutes more (3 hours 54 minutes in all). Each stage keeps its database under
 `build/flow/LEVEL/` and is rebuilt only when the content of its inputs
 changes. `make signoff SIGNOFF_FLAGS=--release` is the release run; `make
 record` renews `runs/signoff.csv` from whole runs of their own on the built
