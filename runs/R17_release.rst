@@ -174,8 +174,24 @@ scan chain description are the same as R15's; the top's models moved by less
 than 1 ps in their clock tree paths (``clk`` 212.8 to 687.5 ps at SS), and
 the top's IR maps are new files with the same worst figures as R15's.
 
+``runs/signoff.csv`` was renewed by whole runs with ``--record`` on R17's
+layouts in the release checkout (the two commands of ``make record``, started
+by hand beside the own checks, the top's at 5 threads), since the sign-off
+command does not record in a release run::
+
+  SIGNOFF PASS maia_quad: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record   (19:20 to 19:52)
+  SIGNOFF PASS maia_bisr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record          (19:20 to 20:48)
+
+The partition's figures are those already recorded, so its rows are
+unchanged. Of the top's, six changed: setup slack 0.024202 ns, hold slack
+0.007038 ns, cell area 2,891.02 um2, wire length 198,190 um, power 102.946 mW
+and the sum of max delays 17.5783 ns.
+
 
 .. image:: R17_ir_maia_bisr_func.png
+   :width: 500
+
+.. image:: R17_ir_maia_bisr_shift.png
    :width: 500
 
 Not run or not checked: the ``lock`` check inside the release checkout (see

@@ -5,19 +5,19 @@ maia_bisr,bench_overlap_start_ns,2158
 maia_bisr,bench_search_cycles_per_line,256
 maia_bisr,bench_sector_interval_cycles,20.331
 maia_bisr,bench_vector_interval_cycles,2
-maia_bisr,cell_area_um2,2886.85
+maia_bisr,cell_area_um2,2891.02
 maia_bisr,core_area_um2,134835
 maia_bisr,die_area_um2,135451
 maia_bisr,excepted_endpoints,130
 maia_bisr,exceptions,14
-maia_bisr,hold_slack_ns,0.007638
-maia_bisr,max_delays_ns,17.578
+maia_bisr,hold_slack_ns,0.007038
+maia_bisr,max_delays_ns,17.5783
 maia_bisr,period_ns,1
-maia_bisr,power_mw,102.945
-maia_bisr,setup_slack_ns,0.016184
+maia_bisr,power_mw,102.946
+maia_bisr,setup_slack_ns,0.024202
 maia_bisr,synth_cells,16307
 maia_bisr,timed_endpoints,26377
-maia_bisr,wire_length_um,198127
+maia_bisr,wire_length_um,198190
 maia_quad,bench_overlap_cycles,1459
 maia_quad,bench_overlap_end_ns,3616
 maia_quad,bench_overlap_start_ns,2158
