@@ -213,11 +213,12 @@ its clock running, because every other register resets synchronously.
      - 8 cycles of ``reg_clk``
      - the register port's ``reg_clk`` side
 
-After ``rst_n`` the partitions clear their macros, which takes about 260
-cycles. The test controller may offer vectors at any time, and they are taken
-once ``fv<q>_ready`` rises. A reset of
-the core drops ``fuse_valid`` even in the middle of a record, so the fuse
-controller must discard a record that ends without its closing word.
+After ``rst_n`` the partitions clear their macros (the specification, Clear
+after reset). The test controller may offer vectors at any time, and they are
+taken once ``fv<q>_ready`` rises. A reset of the core drops ``fuse_valid`` even
+in the middle of a record. The link marks no start of record, so the fuse
+controller must be reset with ``rst_n``, or drop the words of an unfinished
+record when ``rst_n`` is asserted.
 
 Port budgets
 ------------

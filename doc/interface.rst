@@ -334,16 +334,17 @@ read 0 and are ignored on write. Reset values apply after ``rst_n``.
      - W, R
      - 0
      - write with [0] set commits the shadow set. Read: [0] a commit is
-       pending, [31:16] apply-from sector of the last accepted commit
+       pending, [31:16] apply-from sector
    * - 0x06
      - ``STATUS``
      - RO
      - 0
-     - [3:0] receiver ``q`` is full, [7:4] quadrant ``q`` is in the current
-       record, [8] allocator busy, [9] fuse transmitter has words to send,
-       [10] commit pending, [31:16] records whose closing word has been taken
-       on the fuse link since reset. [7:4] clears when a record has all four
-       sections
+     - [3:0] receiver ``q`` is full, [7:4] quadrant ``q``'s section of the
+       current record is written, [8] allocator busy, [9] fuse transmitter has
+       words to send, [10] commit pending, [31:16] records whose closing word
+       has been taken on the fuse link since reset. [7:4] clears when a record
+       has all four sections, and [9] can be 0 between the sections of a
+       record
    * - 0x07
      - ``ERROR``
      - RW1C
@@ -353,8 +354,10 @@ read 0 and are ignored on write. Reset values apply after ``rst_n``.
      - ``VERDICT_Q<q>``
      - RO
      - 0
-     - last allocation of quadrant ``q``: [2:0] verdict, [7:3] table lines,
-       [11:8] spare rows used, [15:12] spare columns used, [31:16] sector
+     - last allocation of quadrant ``q``: [2:0] verdict, [7:3] table lines or
+       for ``TABLE_FULL`` the qualifying columns (as the section header's
+       [38:34]), [11:8] spare rows used, [15:12] spare columns used, [31:16]
+       sector
    * - 0x0C + ``q``
      - ``SEARCH_Q<q>``
      - RO
@@ -366,9 +369,10 @@ The search cycles are ``256 n`` for a searched table of ``n`` lines, and 0 for
 an empty table and for ``ROWS_OVER``, ``COLS_OVER`` and ``TABLE_FULL``.
 
 Reads of ``TRIALS`` to ``SPARES`` return the shadow values. The active set is
-not readable, and the headers in the record show what each sector used. A write
-to a read-only register is ignored. An access to an unmapped index reads 0, is
-ignored on write, and sets ``ERROR[1]``.
+not readable. After ``rst_n`` the active set holds the reset values of
+``TRIALS`` to ``SPARES``. ``COMMIT[31:16]`` gives the first sector of the last
+accepted commit. A write to a read-only register is ignored. An access to an
+unmapped index reads 0, is ignored on write, and sets ``ERROR[1]``.
 
 A commit is pending from the write to ``COMMIT`` until every quadrant has opened
 the apply-from sector. While a commit is pending, another write to ``COMMIT``
@@ -546,8 +550,11 @@ Where requests meet
    * - register write during a sector
      - only the shadow set changes; nothing reaches a partition until a commit
    * - commit during a sector
-     - applied from one more than the highest open sector number; the open
-       sectors keep their settings
+     - applied from one more than the highest open sector number, and the open
+       sectors keep their settings. A sector is open from the first cycle in
+       which ``fv<q>_ready`` is high for it. A commit that meets an opening may
+       apply from that sector or from the next, and ``COMMIT[31:16]`` gives
+       which
    * - commit while one is pending
      - refused, ``ERROR[0]`` set
    * - commit while ``cfg_hold`` is raised for it
@@ -585,7 +592,8 @@ Where requests meet
      - both sides start from reset; a request that is high once both resets
        have ended is carried out as a new one
    * - first cycle after ``rst_n`` ends
-     - ``fv<q>_ready`` is low until the macro clear has finished (at most 300
-       cycles); a register request is taken; ``fuse_valid`` is low
+     - ``fv<q>_ready`` is low until the macro clear has finished (the
+       specification, Clear after reset); a register request is taken;
+       ``fuse_valid`` is low
    * - first cycle after ``reg_rst_n`` ends
      - a request is taken

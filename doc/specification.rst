@@ -97,8 +97,8 @@ Clear after reset
 The macros power up with unknown contents, and a reset can fall in the middle
 of a sector. After every release of its reset the partition therefore writes
 zero to all 256 rows of its five macros, one row a cycle, before it opens sector
-0. ``fv_ready`` rises no later than 300 ``clk`` cycles after ``rst_n`` is seen
-high at the top.
+0. ``fv_ready`` rises at most 300 ``clk`` cycles after ``rst_n`` rises at the
+pin.
 
 Accumulation
 ~~~~~~~~~~~~
@@ -112,12 +112,12 @@ retention bits set. The path from macro output through increment, saturation and
 select to macro input is one cycle, and it is the tightest loop in the block. A
 new vector for the same row is read after the write, so no bypass is needed.
 
-``fv_ready`` is high in every read slot while the partition accumulates, and
-low in the write slot. A vector is taken in a cycle in which ``fv_valid`` and
-``fv_ready`` are both high, so the partition takes at most one vector every two
-cycles. The partition counts the trials by the vectors taken with ``fv_last``.
-After the last vector of the last trial, ``fv_ready`` stays low until the next
-sector opens.
+``fv_ready`` alternates high and low from the opening of a sector until its last
+vector is taken, whether or not vectors are offered. A vector is taken in a cycle
+in which ``fv_valid`` and ``fv_ready`` are both high, so the partition takes at
+most one vector every two cycles. The partition counts the trials by the vectors
+taken with ``fv_last``. After the last vector of the last trial, ``fv_ready``
+stays low until the next sector opens.
 
 Classification
 ~~~~~~~~~~~~~~
@@ -297,14 +297,16 @@ entries are free. Sections of other verdicts than ``REPAIRED`` have their header
 alone.
 
 The fuse transmitter reads the buffer and sends each entry as two 32-bit words,
-bits 31 to 0 first. After the fourth section it sends a closing word with the
-record number and the CRC-16, with ``fuse_last``. The CRC is the frame check
-sequence of HDLC, on the polynomial x^16 + x^12 + x^5 + 1, as described in
-*HDLC Protocol IP Core Design and Implementation* (Yan, Zhang and Xi), section
-on the transmit module. It is computed over every word of the record before the
-closing word, each word taken as four bytes from bits 7 to 0 up, each byte least
-significant bit first, with the register preset to 0xFFFF and the result
-complemented. The check value of the ASCII bytes "123456789" is 0x906E.
+bits 31 to 0 first. It sends each entry once it is in the buffer, so
+``fuse_valid`` can be low between the sections of a record. After the fourth
+section it sends a closing word with the record number and the CRC-16, with
+``fuse_last``. The CRC is the frame check sequence of HDLC, on the polynomial
+x^16 + x^12 + x^5 + 1, as described in *HDLC Protocol IP Core Design and
+Implementation* (Yan, Zhang and Xi), section on the transmit module. It is
+computed over every word of the record before the closing word, each word taken
+as four bytes from bits 7 to 0 up, each byte least significant bit first, with
+the register preset to 0xFFFF and the result complemented. The check value of
+the ASCII bytes "123456789" is 0x906E.
 
 A stalled fuse link stops the transmitter, a full record buffer stops the
 allocator, a receiver that is still full holds its partition's summaries, and a
@@ -439,7 +441,9 @@ the next request only after the core has seen the old one end.
 
 No port accepts a transfer while the logic behind it is in reset: ``fv_ready``,
 ``sum_ready`` and ``reg_ack`` are low, and ``fuse_valid`` and ``sum_valid`` are
-low.
+low. ``fuse_valid`` is low from the fourth rising ``clk`` edge after ``rst_n``
+falls, and ``fv<q>_ready`` from the sixth. A vector taken before then is dropped
+with its sector.
 
 Scan and clock gating
 ---------------------
