@@ -1174,10 +1174,158 @@ module maia_bisr_tb;
       reg_req = 1'b0;
       if (cut_kind == RESET_BOTH)
         reset_request = RESET_CYCLES;
-      repeat (REG_RESET_CYCLES) @(negedge reg_clk);
+      @(negedge reg_clk);
+      if (reg_ack !== 1'b0)
+        fail("reg_ack is not low on the first reg_clk edge after reg_req fell with reg_rst_n");
+      repeat (REG_RESET_CYCLES - 1) @(negedge reg_clk);
       if (reg_ack !== 1'b0)
         fail($sformatf("reg_ack is not low after %0d reg_clk cycles of reg_rst_n", REG_RESET_CYCLES));
       reg_rst_n = 1'b1;
+    end
+  endtask
+
+  // Access cut by rst_n
+  localparam int          PORT_SWEEP   = 2;
+  localparam int          WATCH_CYCLES = 12;
+  localparam logic [7:0]  REG_UNMAPPED = 8'h3F;
+  localparam logic [31:0] STRAY_DATA   = 32'h0000_0F0F;
+
+  logic [7:0]  stray_address;
+  logic [31:0] sweep_before;
+  logic [31:0] sweep_reset;
+  realtime     request_time;
+  realtime     reset_fall_time;
+  bit          cut_sent;
+  bit          acked_before_cut;
+
+  // Access times in rising reg_clk edges, from the interface description
+  localparam int      START_TO_ACK    = 3;
+  localparam int      RESET_TO_ACK    = 3;
+  localparam int      PORT_RESET_ACK  = 8;
+  localparam realtime WINDOW_NS       = 3.0;
+
+  int      reg_edges;
+  int      start_edge;
+  int      ack_edge;
+  int      reset_rise_edge;
+  realtime start_time;
+
+  always @(posedge reg_clk)
+    reg_edges++;
+
+  int      reset_fall_edge;
+
+  always @(negedge rst_n) begin
+    reset_fall_time = $realtime;
+    reset_fall_edge = reg_edges;
+  end
+
+  realtime reset_rise_time;
+
+  always @(posedge rst_n) begin
+    reset_rise_edge = reg_edges;
+    reset_rise_time = $realtime;
+  end
+
+  function automatic string sweep_text();
+    string access;
+    if (port_write)
+      access = $sformatf("write of index %h", port_address);
+    else
+      access = $sformatf("read of index %h", port_address);
+    if (cut_sent && reset_fall_time >= request_time)
+      return $sformatf("%s with rst_n falling %0.1f ns after reg_req", access, reset_fall_time - request_time);
+    return $sformatf("%s with rst_n due at clk edge %0d after reg_req", access, cut_delay);
+  endfunction
+
+  // The master drops reg_req on the first reg_clk edge that shows reg_ack and at once puts another
+  // write on the bus, so that a core acting on the request again sees values it was never given.
+  // The watch ends WATCH_CYCLES reg_clk cycles after both the acknowledge and the reset are over.
+  task automatic swept_transfer();
+    int waited;
+    int quiet;
+    int acks;
+    bit ack_seen;
+    bit ack_now;
+
+    @(negedge reg_clk);
+    wait_ack_low();
+    raise_request();
+    request_time = $realtime;
+    cut_sent = 1'b0;
+    acked_before_cut = 1'b0;
+    // The request is raised between edges, so the next rising edge starts the access
+    start_edge = reg_edges + 1;
+    fork
+      begin
+        @(posedge reg_clk);
+        start_time = $realtime;
+      end
+    join_none
+    // Count clk edges rather than wait a time, because reg_clk drifts against clk and a fixed delay
+    // would now and then skip an edge. A step moves rst_n by one cycle against the edge that first
+    // samples reg_req.
+    fork
+      begin
+        repeat (cut_delay) @(posedge clk);
+        reset_request = RESET_CYCLES;
+        cut_sent = 1'b1;
+      end
+    join_none
+
+    acks = 0;
+    ack_seen = 1'b0;
+    waited = 0;
+    quiet = 0;
+    while (quiet < WATCH_CYCLES) begin
+      @(negedge reg_clk);
+      waited++;
+      if ($isunknown(reg_ack))
+        fail($sformatf("reg_ack is unknown, %s", sweep_text()));
+      ack_now = reg_ack === 1'b1;
+
+      // Handshake rules
+      if (ack_now && !ack_seen) begin
+        acks++;
+        ack_edge = reg_edges;
+        if (!reg_req)
+          fail($sformatf("reg_ack rose with reg_req low (acknowledge %0d of the request, %0d reg_clk cycles after it), %s",
+                         acks, waited, sweep_text()));
+      end
+      if (ack_now && ack_seen && reg_rdata !== port_result)
+        fail($sformatf("reg_rdata changed from %h to %h while reg_ack was high, %s", port_result, reg_rdata,
+                       sweep_text()));
+
+      // Acknowledge, then a different access on the bus
+      if (ack_now && reg_req) begin
+        port_result = reg_rdata;
+        acked_before_cut = !cut_sent;
+        if (port_write) begin
+          if (port_result !== '0)
+            fail($sformatf("reg_rdata is %h at reg_ack, expected 0, %s", port_result, sweep_text()));
+        end else if (acked_before_cut) begin
+          if (port_result !== sweep_before)
+            fail($sformatf("reg_rdata is %h at reg_ack before rst_n, expected %h, %s", port_result,
+                           sweep_before, sweep_text()));
+        end else if (port_result !== sweep_before && port_result !== sweep_reset) begin
+          fail($sformatf("reg_rdata is %h at reg_ack, expected %h or the reset value %h, %s", port_result,
+                         sweep_before, sweep_reset, sweep_text()));
+        end
+        reg_req = 1'b0;
+        reg_write = 1'b1;
+        reg_addr = stray_address;
+        reg_wdata = STRAY_DATA;
+      end
+      ack_seen = ack_now;
+
+      if (acks == 0 && waited > ACK_LIMIT)
+        fail($sformatf("no reg_ack %0d reg_clk cycles after the request, %s", ACK_LIMIT, sweep_text()));
+      if (waited > 2 * ACK_LIMIT)
+        fail($sformatf("reg_ack still high %0d reg_clk cycles after the request, %s", waited, sweep_text()));
+      if (acks > 0 && !ack_now && cut_sent && reset_request == 0 && reset_left == 0)
+        quiet++;
+      else
+        quiet = 0;
     end
   endtask
 
@@ -1186,6 +1334,8 @@ module maia_bisr_tb;
       wait (port_pending);
       if (port_kind == PORT_CUT) begin
         cut_transfer();
+      end else if (port_kind == PORT_SWEEP) begin
+        swept_transfer();
       end else begin
         if (!port_at_once)
           @(negedge reg_clk);
@@ -1483,6 +1633,152 @@ module maia_bisr_tb;
       fail($sformatf("ID after a reset: expected %h, seen %h", ID_VALUE, value));
   endtask
 
+  // Accesses cut by rst_n at every clk edge from the request to past the acknowledge
+  localparam int          SWEEP_ID       = 0;
+  localparam int          SWEEP_READ     = 1;
+  localparam int          SWEEP_WRITE    = 2;
+  localparam int          SWEEP_EDGES    = 71;
+  localparam logic [31:0] THRESH_WRITTEN = 32'h0000_0406;
+
+  int sweep_cuts;
+  int sweep_late;
+  int outcome_before [SWEEP_ID:SWEEP_WRITE];
+  int outcome_reset [SWEEP_ID:SWEEP_WRITE];
+
+  task automatic sweep_cut(input int kind, input int delay);
+    logic [31:0] value;
+    bit after_reset;
+    bit acked_early;
+    string label;
+
+    if (kind == SWEEP_READ)
+      reg_write_word(REG_THRESH, THRESH_WRITTEN);
+    port_kind = PORT_SWEEP;
+    port_write = kind == SWEEP_WRITE;
+    port_address = kind == SWEEP_ID ? REG_ID : REG_THRESH;
+    port_data = kind == SWEEP_WRITE ? THRESH_WRITTEN : '0;
+    port_at_once = 1'b0;
+    sweep_before = kind == SWEEP_ID ? ID_VALUE : THRESH_WRITTEN;
+    sweep_reset = kind == SWEEP_ID ? ID_VALUE : THRESH_RESET;
+    stray_address = (kind + delay) % 2 == 0 ? REG_THRESH : REG_UNMAPPED;
+    cut_delay = delay;
+    port_pending = 1'b1;
+    wait (!port_pending);
+    shadow_reset();
+    label = sweep_text();
+    acked_early = acked_before_cut;
+    after_reset = port_result === sweep_reset;
+    sweep_cuts++;
+    if (acked_early)
+      sweep_late++;
+
+    // A write carried out before rst_n is lost with the rest of the register file
+    reg_read(REG_THRESH, value);
+    if (kind == SWEEP_WRITE) begin
+      after_reset = value === THRESH_WRITTEN;
+      if (acked_early && value !== THRESH_RESET)
+        fail($sformatf("THRESH after a %s, acknowledged before rst_n: expected the reset value %h, seen %h",
+                       label, THRESH_RESET, value));
+      else if (value !== THRESH_WRITTEN && value !== THRESH_RESET)
+        fail($sformatf("THRESH after a %s: expected %h or the reset value %h, seen %h", label, THRESH_WRITTEN,
+                       THRESH_RESET, value));
+    end else if (value !== THRESH_RESET) begin
+      fail($sformatf("THRESH after a %s: expected the reset value %h, seen %h", label, THRESH_RESET, value));
+    end
+    shadow[2] = value & THRESH_MASK;
+
+    reg_read(REG_TRIALS, value);
+    if (value !== TRIALS_RESET)
+      fail($sformatf("TRIALS after a %s: expected the reset value %h, seen %h", label, TRIALS_RESET, value));
+    reg_read(REG_ERROR, value);
+    if (value !== '0)
+      fail($sformatf("ERROR after a %s: expected 0, seen %h", label, value));
+
+    // Outcome against where rst_n fell, and the acknowledge against the start or the reset's end
+    if (kind != SWEEP_ID) begin
+      if (after_reset && reset_fall_time > start_time + WINDOW_NS)
+        fail($sformatf("%s: carried out after the reset, although rst_n fell %0.1f ns after the start",
+                       label, reset_fall_time - start_time));
+      if (!after_reset && reset_fall_time < start_time)
+        fail($sformatf("%s: carried out before the reset, although rst_n fell %0.1f ns before the start",
+                       label, start_time - reset_fall_time));
+    end
+    if (acked_early || (kind != SWEEP_ID && !after_reset)) begin
+      if (ack_edge - start_edge != START_TO_ACK)
+        fail($sformatf("%s: reg_ack rose %0d reg_clk edges after the start, expected %0d", label,
+                       ack_edge - start_edge, START_TO_ACK));
+      if (!acked_early && ack_edge - reset_fall_edge > RESET_TO_ACK + 1)
+        fail($sformatf("%s: reg_ack rose %0d reg_clk edges after rst_n fell, expected at most %0d", label,
+                       ack_edge - reset_fall_edge, RESET_TO_ACK + 1));
+    end else if (kind != SWEEP_ID || reset_fall_time < start_time) begin
+      if (ack_edge - reset_rise_edge < RESET_TO_ACK || ack_edge - reset_rise_edge > RESET_TO_ACK + 1)
+        fail($sformatf("%s: reg_ack rose %0d reg_clk edges after rst_n rose at %0.1f ns, expected %0d or %0d (start at %0.1f ns, edge %0d, acknowledge edge %0d)",
+                       label, ack_edge - reset_rise_edge, reset_rise_time, RESET_TO_ACK, RESET_TO_ACK + 1, start_time,
+                       start_edge, ack_edge));
+    end
+
+    if (after_reset)
+      outcome_reset[kind]++;
+    else
+      outcome_before[kind]++;
+  endtask
+
+  // First access after reg_rst_n, requested on the edge that releases it
+  task automatic port_reset_first_access();
+    int released;
+    int waited;
+
+    for (int gap = 0; gap < 4; gap++) begin
+      @(negedge reg_clk);
+      wait_ack_low();
+      reg_rst_n = 1'b0;
+      repeat (REG_RESET_CYCLES + gap) @(negedge reg_clk);
+      #(gap * 1.5);
+      reg_rst_n = 1'b1;
+      released = reg_edges;
+      reg_write = 1'b0;
+      reg_addr = REG_ID;
+      reg_req = 1'b1;
+      waited = 0;
+      while (reg_ack !== 1'b1) begin
+        @(negedge reg_clk);
+        waited++;
+        if (waited > ACK_LIMIT)
+          fail("no reg_ack for the first request after reg_rst_n");
+      end
+      if (reg_edges - released < PORT_RESET_ACK || reg_edges - released > PORT_RESET_ACK + 1)
+        fail($sformatf("first access after reg_rst_n: reg_ack rose %0d reg_clk edges after the release, expected %0d or %0d",
+                       reg_edges - released, PORT_RESET_ACK, PORT_RESET_ACK + 1));
+      if (reg_rdata !== ID_VALUE)
+        fail($sformatf("first access after reg_rst_n: ID read %h", reg_rdata));
+      reg_req = 1'b0;
+      wait_ack_low();
+    end
+  endtask
+
+  task automatic sweep_resets();
+    logic [31:0] value;
+
+    // One plain access first, so that the port is past its own reset
+    reg_read(REG_ID, value);
+    sweep_cuts = 0;
+    sweep_late = 0;
+    for (int kind = SWEEP_ID; kind <= SWEEP_WRITE; kind++) begin
+      outcome_before[kind] = 0;
+      outcome_reset[kind] = 0;
+      for (int delay = 0; delay < SWEEP_EDGES; delay++)
+        sweep_cut(kind, delay);
+    end
+    port_reset_first_access();
+    if (sweep_late == 0)
+      fail($sformatf("no access was acknowledged within %0d clk cycles, so no rst_n came after reg_ack",
+                     SWEEP_EDGES));
+    $display("%0d accesses cut by rst_n, %0d after reg_ack: %0d ID reads, THRESH reads %0d with the value before rst_n and %0d with the reset value, THRESH writes %0d lost in the reset and %0d carried out after it",
+             sweep_cuts, sweep_late, outcome_before[SWEEP_ID] + outcome_reset[SWEEP_ID],
+             outcome_before[SWEEP_READ], outcome_reset[SWEEP_READ], outcome_before[SWEEP_WRITE],
+             outcome_reset[SWEEP_WRITE]);
+  endtask
+
   // End of a pass: everything sent, registers agree with the last sections
   task automatic final_checks();
     logic [31:0] value;
@@ -1509,6 +1805,7 @@ module maia_bisr_tb;
   localparam int JOB_PORT_RESET = 3;
   localparam int JOB_COMMIT     = 4;
   localparam int JOB_FINAL      = 5;
+  localparam int JOB_SWEEP      = 6;
 
   bit          job_pending;
   int          job_kind;
@@ -1552,6 +1849,7 @@ module maia_bisr_tb;
         port_access(1'b0, job_address, '0, job_result, 1'b1);
       end
       JOB_COMMIT: do_commit(int'(job_data));
+      JOB_SWEEP: sweep_resets();
       default: final_checks();
     endcase
   endtask
@@ -1897,6 +2195,7 @@ module maia_bisr_tb;
 
   task automatic scenario_regs();
     start_up(1'b0);
+    post_job(JOB_SWEEP);
     test_registers();
     traffic_mode = TRAFFIC_CASE;
     wait_half_sector();
