@@ -63,22 +63,17 @@ set_output_delay {*}$outside -min 0 $register_outputs
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-# reg_rst_n likewise, into the reg_clk side and bounded to one reg_clk period.
+# reg_rst_n likewise, into the reg_clk side bounded to one reg_clk period, and into the register port's
+# core side bounded to one core period.
 set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports reg_rst_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_clocks clk]
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # Register port crossings
-# reg_req, reg_write, reg_addr and reg_wdata go from the pins into the core domain, reg_req through its
-# synchronizer. The master holds them from before reg_req rises until the acknowledge, and the core samples
-# them two synchronizer stages later, so each gets its 5 ns outside plus one core period. Their input delay
-# counts from the mean reg_clk arrival at the port's registers, so the bound counts from there too. The
-# flow loads both corners and takes the slow one's arrival.
-if {[catch {mean_clock_arrival reg_clk} register_latency]} {
-  set register_latency [mean_clock_arrival reg_clk slow]
-}
-set_max_delay [expr {6000 + $register_latency}] -ignore_clock_latency -from $register_inputs -to [get_clocks clk]
-# The port's armed flag crosses into a core synchronizer, bounded to one core period.
+# The port takes reg_write, reg_addr and reg_wdata into its own copy on reg_clk, so the pins only see
+# reg_clk registers. The copy and forward_q rise on the same reg_clk edge, and the core loads the copy on
+# the synchronized forward_q, two clk edges later, so one core period bounds both.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # The core's acknowledge goes through two reg_clk stages, and the read data it comes with has settled two
 # reg_clk edges before it is sampled, so one reg_clk period bounds both.

@@ -211,14 +211,16 @@ its clock running, because every other register resets synchronously.
      - the core, the partitions and the register file
    * - ``reg_rst_n``
      - 8 cycles of ``reg_clk``
-     - the register port's ``reg_clk`` side
+     - the register port's handshake, on both clocks
 
 After ``rst_n`` the partitions clear their macros (the specification, Clear
 after reset). The test controller may offer vectors at any time, and they are
 taken once ``fv<q>_ready`` rises. A reset of the core drops ``fuse_valid`` even
 in the middle of a record. The link marks no start of record, so the fuse
 controller must be reset with ``rst_n``, or drop the words of an unfinished
-record when ``rst_n`` is asserted.
+record when ``rst_n`` is asserted. The register master need not be reset with
+``rst_n``, because the core reset does not clear the register port's handshake
+and an access that it cuts is acknowledged once.
 
 Port budgets
 ------------

@@ -2,8 +2,7 @@ Maia-BISR interface
 ===================
 
 This is what is seen at the ports and registers of ``maia_bisr`` and of its
-partition ``maia_quad``. Operation is explained in the specification
-(``doc/specification.rst``).
+partition ``maia_quad``. Operation is explained in the specification.
 
 Top-level ports
 ---------------
@@ -283,12 +282,57 @@ The register port is a four-phase request/acknowledge port on ``reg_clk``:
 
 The master holds ``reg_req`` low while ``reg_rst_n`` is low.
 
-``reg_req`` is synchronized into the core clock by two flip-flops, and the
-core's acknowledge back into ``reg_clk`` by two more. An access takes about four
-``reg_clk`` cycles from request to acknowledge and two more to the end of the
-acknowledge. After ``reg_rst_n`` the port arms itself only once it has seen the
-core's acknowledge low, so the first access after that reset takes about three
-``reg_clk`` cycles more.
+The port takes a copy of ``reg_write``, ``reg_addr`` and ``reg_wdata`` on the
+``reg_clk`` edge that starts the access and forwards the request into the core
+clock through two flip-flops. The core carries out the access on that copy and
+its acknowledge comes back through two more. The read data is taken with the
+acknowledge and held until ``reg_req`` falls. Counted in rising edges of
+``reg_clk``, for ``reg_clk`` up to 100 MHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``reg_clk`` edges
+   * - the access starts
+     - the first edge that sees ``reg_req`` high while ``reg_ack`` is low, and
+       not before the third edge after the one that raised the previous
+       ``reg_ack``
+   * - ``reg_ack`` rises
+     - the third edge after the start, so the fourth after the edge on which a
+       master synchronous to ``reg_clk`` raises ``reg_req``
+   * - ``reg_ack`` falls
+     - the first edge that sees ``reg_req`` low
+   * - first access after ``rst_n``
+     - ``reg_ack`` rises on the third or fourth edge after ``rst_n`` rises at
+       the pin, and not before the third edge after the start
+   * - first access after ``reg_rst_n``
+     - the access starts on the fifth or sixth edge after ``reg_rst_n`` rises
+       at the pin, so ``reg_ack`` rises on the eighth or ninth
+
+``rst_n`` does not clear the port's handshake. An access that the core has
+carried out when its reset arrives is acknowledged as usual with the value read
+before the reset, at the latest on the fourth edge after ``rst_n`` falls. A
+write carried out before the reset is then cleared by it. An access that the
+core has not carried out waits, and during a longer reset ``reg_ack`` stays low.
+Once the reset ends, the access is carried out on the reset register file. Which
+of the two an access gets depends on where ``rst_n`` falls:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rst_n`` falls
+     - the access is carried out
+   * - before the edge that starts the access
+     - after the reset
+   * - 0 to 3 ns after that edge
+     - before or after the reset
+   * - later than 3 ns after that edge
+     - before the reset
+
+Either way the request gets exactly one ``reg_ack``, on the bus values it was
+started with, and a read returns the whole value of one access. ``reg_ack``
+never falls while ``reg_req`` is high.
 
 Registers
 ---------
@@ -582,12 +626,12 @@ Where requests meet
    * - ``rst_n`` during a vector, a summary transfer or a record word
      - the transfer is dropped; every valid and ready output goes low in reset
    * - ``rst_n`` during a register access
-     - the access is carried out after the reset ends, on the reset register
-       file, and then acknowledged
+     - carried out before or after the reset and acknowledged once (Register
+       port)
    * - ``reg_rst_n`` during a register access
-     - ``reg_ack`` goes low and the access is abandoned on the port side; a
-       write that the core has already carried out stands; the next request is
-       taken once the core has seen the old one end
+     - ``reg_ack`` falls on the first edge, which sees ``reg_req`` low. An
+       access that the core has carried out stands, and one that it has not is
+       dropped
    * - ``rst_n`` and ``reg_rst_n`` together
      - both sides start from reset; a request that is high once both resets
        have ended is carried out as a new one
@@ -596,4 +640,4 @@ Where requests meet
        specification, Clear after reset); a register request is taken;
        ``fuse_valid`` is low
    * - first cycle after ``reg_rst_n`` ends
-     - a request is taken
+     - a request waits for the port to see the core idle (Register port)

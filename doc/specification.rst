@@ -17,9 +17,9 @@ The block is built in ASAP7 at 1.0 GHz with two hardened levels:
   the record buffer and fuse transmitter, the register port, the clock and test
   control, and the four partitions.
 
-The ports, registers and link formats are given in the interface description
-(``doc/interface.rst``). This document explains how the block works and derives
-its main sizes and margins.
+The ports, registers and link formats are given in the interface description.
+This document explains how the block works and derives its main sizes and
+margins.
 
 Sectors, trials and cells
 -------------------------
@@ -407,11 +407,11 @@ timing views only and carry a 10% derate.
 Resets
 ------
 
-``rst_n`` resets the core domain, that is every register on ``clk`` at the top and
-in the partitions, the register file and settings included. ``reg_rst_n`` resets
-the register-port side on ``reg_clk``. Both are active low and synchronized in
-their own domain by two flip-flops. All other registers reset synchronously. The
-top passes a registered reset to each partition.
+``rst_n`` resets the core domain, that is every register on ``clk`` at the top
+and in the partitions, the register file and settings included. ``reg_rst_n``
+resets the register port's handshake on both sides. Both are active low and
+synchronized by two flip-flops in each domain they reach. All other registers
+reset synchronously. The top passes a registered reset to each partition.
 
 .. list-table::
    :header-rows: 1
@@ -426,24 +426,28 @@ top passes a registered reset to each partition.
        pointers, fuse transmitter, register file and settings, record number
    * - ``reg_rst_n``
      - 8 cycles of ``reg_clk``
-     - the port's ``reg_clk`` side: ``reg_ack``, ``reg_rdata`` and the
-       acknowledge synchronizer
+     - the register port's handshake: ``reg_ack``, ``reg_rdata``, the
+       forwarded request and its synchronizer, and the core's acknowledge
 
 The minimum covers the synchronizer, the registered reset to the partitions and
 the partitions' own input register, with margin. A reset of the core alone drops
 every sector in progress and any record not yet sent. The fuse link drops
 ``fuse_valid`` while in reset, even in the middle of a record, and the next
-record after the reset starts with record number 0. A register access that is
-in progress when the core is reset completes after the reset ends, on the reset
-register file. A reset of the register port alone leaves the core running. The
-port ignores an acknowledge that is still high from before its reset, and takes
-the next request only after the core has seen the old one end.
+record after the reset starts with record number 0.
 
-No port accepts a transfer while the logic behind it is in reset: ``fv_ready``,
-``sum_ready`` and ``reg_ack`` are low, and ``fuse_valid`` and ``sum_valid`` are
-low. ``fuse_valid`` is low from the fourth rising ``clk`` edge after ``rst_n``
-falls, and ``fv<q>_ready`` from the sixth. A vector taken before then is dropped
-with its sector.
+The core reset does not clear the register port's handshake, which is reset by
+``reg_rst_n`` alone. A register access cut by ``rst_n`` is carried out either
+before the reset or after it, on the reset register file, and acknowledged once
+(the interface description, Register port). The port therefore needs no more
+than the 16 cycles. A reset of the register port alone leaves the rest of the
+core running. An access that the core has carried out stands, and one that it
+has not is dropped.
+
+No port accepts a transfer while the logic behind it is in reset: ``fv_ready``
+and ``sum_ready`` are low, no register access is carried out, and ``fuse_valid``
+and ``sum_valid`` are low. ``fuse_valid`` is low from the fourth rising ``clk``
+edge after ``rst_n`` falls, and ``fv<q>_ready`` from the sixth. A vector taken
+before then is dropped with its sector.
 
 Scan and clock gating
 ---------------------

@@ -51,6 +51,7 @@ module maia_bisr #(
   logic [3:0]       clk_quad;
   logic             core_rst_n;
   logic             reg_port_rst_n;
+  logic             port_core_rst_n;
   logic [3:0]       quad_rst_n;
 
   logic [3:0]       quad_sum_valid;
@@ -108,17 +109,18 @@ module maia_bisr #(
 
   // Clocks and resets
   maia_clock_control u_clock_control (
-    .clk            (clk),
-    .reg_clk        (reg_clk),
-    .rst_n          (rst_n),
-    .reg_rst_n      (reg_rst_n),
-    .test_mode      (test_mode),
-    .clk_top        (clk_top),
-    .clk_reg        (clk_reg),
-    .clk_quad       (clk_quad),
-    .core_rst_n     (core_rst_n),
-    .reg_port_rst_n (reg_port_rst_n),
-    .quad_rst_n     (quad_rst_n)
+    .clk             (clk),
+    .reg_clk         (reg_clk),
+    .rst_n           (rst_n),
+    .reg_rst_n       (reg_rst_n),
+    .test_mode       (test_mode),
+    .clk_top         (clk_top),
+    .clk_reg         (clk_reg),
+    .clk_quad        (clk_quad),
+    .core_rst_n      (core_rst_n),
+    .reg_port_rst_n  (reg_port_rst_n),
+    .port_core_rst_n (port_core_rst_n),
+    .quad_rst_n      (quad_rst_n)
   );
 
   // Partitions
@@ -407,6 +409,7 @@ module maia_bisr #(
     .reg_ack           (reg_ack),
     .reg_rdata         (reg_rdata),
     .clk               (clk_top),
+    .port_core_rst_n   (port_core_rst_n),
     .rst_n             (core_rst_n),
     .access_valid      (access_valid),
     .access_write      (access_write),

@@ -10,6 +10,7 @@ module maia_clock_control (
   output logic [3:0] clk_quad,
   output logic       core_rst_n,
   output logic       reg_port_rst_n,
+  output logic       port_core_rst_n,
   output logic [3:0] quad_rst_n
 );
 
@@ -85,6 +86,15 @@ module maia_clock_control (
     .rst_n    (1'b1),
     .data_in  (reg_rst_n),
     .data_out (reg_port_rst_n)
+  );
+
+  // reg_rst_n also resets the register port's core side, which rst_n leaves
+  // alone
+  maia_sync u_port_core_reset_sync (
+    .clk      (clk_top),
+    .rst_n    (1'b1),
+    .data_in  (reg_rst_n),
+    .data_out (port_core_rst_n)
   );
 
   // Partition resets

@@ -408,10 +408,10 @@ module maia_reg_file (
     endcase
   end
 
+  // Not cleared by rst_n, because the register port may still have to pass
+  // a value read just before the reset
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_data_q <= '0;
-    end else if (access_valid) begin
+    if (access_valid) begin
       if (read_access) begin
         read_data_q <= read_value;
       end else begin

@@ -1,10 +1,10 @@
 // Register port: four-phase handshake on reg_clk, accesses in the core clock.
-// A request is synchronized into the core, which captures the held address
-// and data, performs one access on the register file and raises its
-// acknowledge until the request falls. The port side only ever passes on an
-// acknowledge that it has first seen low, and the core takes requests only
-// while it sees the port armed, so a stale acknowledge is never mistaken for
-// a new one after either reset.
+// The reg_clk side takes a request with a copy of its bus, forwards it to the
+// core and passes the core's acknowledge back with the read data, capturing
+// both once. The core side carries out one access per forwarded request. Its
+// handshake is reset with reg_rst_n and kept across rst_n, so a core reset
+// neither loses a read nor repeats an access, and an access cut by rst_n is
+// carried out after the reset.
 module maia_reg_port (
   // reg_clk side
   input  logic        clk_reg,
@@ -18,6 +18,7 @@ module maia_reg_port (
 
   // core side
   input  logic        clk,
+  input  logic        port_core_rst_n,
   input  logic        rst_n,
   output logic        access_valid,
   output logic        access_write,
@@ -26,8 +27,17 @@ module maia_reg_port (
   input  logic [31:0] access_read_data
 );
 
+  logic        forward_q;
+  logic        request_write_q;
+  logic [7:0]  request_address_q;
+  logic [31:0] request_write_data_q;
+  logic        reg_ack_q;
+  logic [31:0] reg_rdata_q;
+  logic        ack_idle_sync;
+  logic        start;
+  logic        pass;
+
   logic        request_sync;
-  logic        armed_sync;
   logic        take;
   logic        served_q;
   logic        access_valid_q;
@@ -36,74 +46,12 @@ module maia_reg_port (
   logic [31:0] access_write_data_q;
   logic        ack_idle_q;
 
-  logic        ack_idle_sync;
-  logic        port_armed_q;
-  logic        reg_ack_q;
-  logic [31:0] reg_rdata_q;
-  logic        ack_visible;
-
-  // Core side
-  maia_sync u_request_sync (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .data_in  (reg_req),
-    .data_out (request_sync)
-  );
-
-  maia_sync u_armed_sync (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .data_in  (port_armed_q),
-    .data_out (armed_sync)
-  );
-
-  assign take = request_sync && armed_sync && !served_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      served_q       <= 1'b0;
-      access_valid_q <= 1'b0;
-      ack_idle_q     <= 1'b1;
-    end else begin
-      access_valid_q <= take;
-
-      if (!request_sync) begin
-        served_q <= 1'b0;
-      end else if (take) begin
-        served_q <= 1'b1;
-      end
-
-      if (!request_sync) begin
-        ack_idle_q <= 1'b1;
-      end else if (access_valid_q) begin
-        ack_idle_q <= 1'b0;
-      end
-    end
-  end
-
-  // The master holds these since before reg_req rose, and take comes two
-  // synchronizer stages after it, so they are settled here.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      access_write_q      <= 1'b0;
-      access_address_q    <= '0;
-      access_write_data_q <= '0;
-    end else if (take) begin
-      access_write_q      <= reg_write;
-      access_address_q    <= reg_addr;
-      access_write_data_q <= reg_wdata;
-    end
-  end
-
-  assign access_valid      = access_valid_q;
-  assign access_write      = access_write_q;
-  assign access_address    = access_address_q;
-  assign access_write_data = access_write_data_q;
-
   // reg_clk side
   // The acknowledge crosses as its inverse, so the synchronizer's reset
-  // value reads as a high acknowledge and the port arms only once the core
-  // has really dropped it.
+  // value reads as a high acknowledge and the port starts nothing until the
+  // core has really dropped it. After a pass it reads idle only once the
+  // core has seen forward_q low, so the next request can't meet the old
+  // acknowledge.
   maia_sync u_ack_sync (
     .clk      (clk_reg),
     .rst_n    (reg_port_rst_n),
@@ -111,32 +59,95 @@ module maia_reg_port (
     .data_out (ack_idle_sync)
   );
 
-  assign ack_visible = port_armed_q && !ack_idle_sync;
+  assign start = !forward_q && !reg_ack_q && ack_idle_sync && reg_req;
+  assign pass  = forward_q && !ack_idle_sync && reg_req;
 
-  // access_read_data is loaded on the edge that drops ack_idle_q and holds
-  // until the next request, so it has settled two reg_clk edges before it
-  // is sampled here.
   always_ff @(posedge clk_reg) begin
     if (!reg_port_rst_n) begin
-      port_armed_q <= 1'b0;
-      reg_ack_q    <= 1'b0;
-      reg_rdata_q  <= '0;
+      forward_q   <= 1'b0;
+      reg_ack_q   <= 1'b0;
+      reg_rdata_q <= '0;
     end else begin
-      if (ack_idle_sync) begin
-        port_armed_q <= 1'b1;
+      if (start) begin
+        forward_q <= 1'b1;
+      end else if (pass) begin
+        forward_q <= 1'b0;
       end
 
-      reg_ack_q <= ack_visible;
-
-      if (ack_visible) begin
+      // The read data has been held since the core edge that raised its
+      // acknowledge, and the core loads it again only after it has seen
+      // forward_q low, so it is taken here once.
+      if (pass) begin
+        reg_ack_q   <= 1'b1;
         reg_rdata_q <= access_read_data;
-      end else begin
+      end else if (!reg_req) begin
+        reg_ack_q   <= 1'b0;
         reg_rdata_q <= '0;
       end
     end
   end
 
+  // Bus copy, loaded with the request
+  always_ff @(posedge clk_reg) begin
+    if (start) begin
+      request_write_q      <= reg_write;
+      request_address_q    <= reg_addr;
+      request_write_data_q <= reg_wdata;
+    end
+  end
+
   assign reg_ack   = reg_ack_q;
   assign reg_rdata = reg_rdata_q;
+
+  // Core side
+  maia_sync u_request_sync (
+    .clk      (clk),
+    .rst_n    (port_core_rst_n),
+    .data_in  (forward_q),
+    .data_out (request_sync)
+  );
+
+  assign take = request_sync && !served_q && rst_n;
+
+  // An access that meets the core reset is not carried out, so it is taken
+  // again once the reset ends.
+  always_ff @(posedge clk) begin
+    if (!port_core_rst_n || !request_sync) begin
+      access_valid_q <= 1'b0;
+      served_q       <= 1'b0;
+      ack_idle_q     <= 1'b1;
+    end else begin
+      access_valid_q <= take;
+
+      if (take) begin
+        served_q <= 1'b1;
+      end else if (access_valid_q && !rst_n) begin
+        served_q <= 1'b0;
+      end
+
+      if (access_valid_q && rst_n) begin
+        ack_idle_q <= 1'b0;
+      end
+    end
+  end
+
+  // The bus copy has been held since forward_q rose, two synchronizer stages
+  // before take.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      access_write_q      <= 1'b0;
+      access_address_q    <= '0;
+      access_write_data_q <= '0;
+    end else if (take) begin
+      access_write_q      <= request_write_q;
+      access_address_q    <= request_address_q;
+      access_write_data_q <= request_write_data_q;
+    end
+  end
+
+  assign access_valid      = access_valid_q && rst_n;
+  assign access_write      = access_write_q;
+  assign access_address    = access_address_q;
+  assign access_write_data = access_write_data_q;
 
 endmodule

@@ -61,20 +61,21 @@ lib = { slow = "$quad_views/maia_quad_slow.lib", typical = "$quad_views/maia_qua
 # Crossings of the register port and the resets
 [[crossing]]
 scheme = "synchroniser"
-from = ["reg_req"]
+from = ["u_reg_port.forward_q"]
 to = ["u_reg_port.u_request_sync.stage1_q"]
-reason = "the port's request, two flip-flops into clk"
+reason = "the forwarded request, two flip-flops into clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.ack_idle_q", "u_reg_port.port_armed_q"]
-reason = "the acknowledge into reg_clk and the armed flag into clk, two flip-flops each"
+from = ["u_reg_port.ack_idle_q"]
+to = ["u_reg_port.u_ack_sync.stage1_q"]
+reason = "the core's acknowledge, two flip-flops into reg_clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
-to = ["u_clock_control.u_reg_reset_sync.stage1_q"]
-reason = "reg_rst_n is the data of its reg_clk synchronizer"
+to = ["u_clock_control.u_reg_reset_sync.stage1_q", "u_clock_control.u_port_core_reset_sync.stage1_q"]
+reason = "reg_rst_n is the data of its reg_clk synchronizer and of the register port's clk synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -84,15 +85,15 @@ reason = "rst_n is the data of its clk synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["reg_wdata", "reg_write", "reg_addr"]
-to = ["u_reg_port.access_write_data", "u_reg_port.access_write", "u_reg_port.access_address"]
-reason = "held by the master from before reg_req rises until the acknowledge; the core loads them on the synchronized request"
+from = ["u_reg_port.request_write_q", "u_reg_port.request_address_q", "u_reg_port.request_write_data_q"]
+to = ["u_reg_port.access_write_q", "u_reg_port.access_address_q", "u_reg_port.access_write_data_q"]
+reason = "the port's copy of the bus is loaded on the reg_clk edge that raises forward_q and changes only on a new request, which needs the core's acknowledge low; the core loads it on the synchronized forward_q, at least two clk edges later, under either reset"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_file.access_read_data"]
-to = ["u_reg_port.reg_rdata"]
-reason = "loaded on the core edge that drops ack_idle_q and held until the next request; reg_clk takes it on the synchronized acknowledge"
+from = ["u_reg_file.read_data_q"]
+to = ["u_reg_port.reg_rdata_q"]
+reason = "loaded on the core edge that raises the acknowledge, cleared by neither reset, and loaded again only after a new forwarded request, which needs the acknowledge taken; reg_clk takes it on the synchronized acknowledge"
 
 # The chains are stitched by location, so which of the register port's
 # flip-flops ends chain 3 follows the placement (reg_ack up to R11 and in the

@@ -2,11 +2,12 @@
 // at most 100 MHz against clk's 1 GHz: accesses reach the register file at
 // least ACCESS_SPACING core cycles apart. One formal step is half a clk
 // period, and each level of reg_clk lasts at least REG_LEVEL_STEPS steps.
+// reg_rst_n is the pin, with the top's two synchronizers of it here.
 module port_env (
   input         clk,
   input         reg_clk,
   input         rst_n,           // core reset, after its synchronizer
-  input         reg_rst_n,       // port reset, after its synchronizer
+  input         reg_rst_n,       // port reset pin, asynchronous
   input         reg_req,
   input         reg_write,
   input  [7:0]  reg_addr,
@@ -23,10 +24,25 @@ module port_env (
   wire        access_write;
   wire [7:0]  access_address;
   wire [31:0] access_write_data;
+  reg         reg_reset_stage1;
+  reg         reg_port_rst_n;
+  reg         core_reset_stage1;
+  reg         port_core_rst_n;
+
+  // Reset synchronizers as in the clock control
+  always @(posedge reg_clk) begin
+    reg_reset_stage1 <= reg_rst_n;
+    reg_port_rst_n   <= reg_reset_stage1;
+  end
+
+  always @(posedge clk) begin
+    core_reset_stage1 <= reg_rst_n;
+    port_core_rst_n   <= core_reset_stage1;
+  end
 
   maia_reg_port dut (
     .clk_reg           (reg_clk),
-    .reg_port_rst_n    (reg_rst_n),
+    .reg_port_rst_n    (reg_port_rst_n),
     .reg_req           (reg_req),
     .reg_write         (reg_write),
     .reg_addr          (reg_addr),
@@ -34,6 +50,7 @@ module port_env (
     .reg_ack           (reg_ack),
     .reg_rdata         (reg_rdata),
     .clk               (clk),
+    .port_core_rst_n   (port_core_rst_n),
     .rst_n             (rst_n),
     .access_valid      (access_valid),
     .access_write      (access_write),
@@ -59,10 +76,10 @@ module port_env (
       if (!$rose(clk))
         assume ($stable(rst_n) && $stable(access_read_data));
       if (!$rose(reg_clk))
-        assume ($stable(reg_rst_n) && $stable(reg_req) && $stable(reg_write)
-                && $stable(reg_addr) && $stable(reg_wdata));
+        assume ($stable(reg_req) && $stable(reg_write) && $stable(reg_addr) && $stable(reg_wdata));
     end else begin
-      assume (!rst_n && !reg_rst_n);
+      assume (!rst_n && !reg_rst_n && !reg_port_rst_n && !port_core_rst_n
+              && !reg_reset_stage1 && !core_reset_stage1);
     end
   end
 
@@ -74,36 +91,32 @@ module port_env (
       core_reset_cycles <= 5'd0;
   end
 
-  always @(posedge reg_clk) begin
-    if (!reg_rst_n)
-      port_reset_cycles <= (port_reset_cycles == 4'd15) ? port_reset_cycles : port_reset_cycles + 4'd1;
-    else
+  // The pin is asynchronous, so its length counts the reg_clk edges seen
+  // while it is low
+  always @($global_clock) begin
+    if (reg_rst_n)
       port_reset_cycles <= 4'd0;
+    else if (started && $rose(reg_clk) && port_reset_cycles != 4'd15)
+      port_reset_cycles <= port_reset_cycles + 4'd1;
+    if (started && reg_rst_n && !$past(reg_rst_n))
+      assume ($past(port_reset_cycles) >= 4'd8);
   end
 
   always @* begin
     if (started && rst_n && core_reset_cycles != 5'd0)
       assume (core_reset_cycles >= 5'd16);
-    if (started && reg_rst_n && port_reset_cycles != 4'd0)
-      assume (port_reset_cycles >= 4'd8);
   end
 
-  // Master: holds reg_req low in reset, raises it only while reg_ack is low
-  // and drops it only once reg_ack is high
-  always @(posedge reg_clk) begin
-    if (started) begin
-      if (!reg_rst_n)
-        assume (!reg_req);
-    end
-  end
-
+  // Master: drops reg_req on the first edge in reset and holds it low there,
+  // raises it only while reg_ack is low and otherwise drops it only once
+  // reg_ack is high
   always @($global_clock) begin
     if (started && $rose(reg_clk)) begin
       if (!reg_rst_n)
         assume (!reg_req);
       if (reg_req && !$past(reg_req))
         assume (!$past(reg_ack));
-      if (!reg_req && $past(reg_req))
+      if (!reg_req && $past(reg_req) && reg_rst_n)
         assume ($past(reg_ack));
     end
   end

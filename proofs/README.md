@@ -53,8 +53,3 @@ reads that quadrant again. For 98, the retention read data go only to the
 classifier. For 101, `cfg_hold` and `stat_sector` are plain wires between the
 register file and the partitions, and each partition's reset is the core
 reset one `clk` cycle later.
-
-Note that mutant 101 is caught when `reg_clk` runs faster than specified: at
-111 MHz the port job finds a register read 10 cycles after a commit that is
-carried out again after a core reset, and that read returns the mutant's
-early apply-from sector.
