@@ -26,9 +26,10 @@ set_output_delay {*}$phase_outside(0) -max 1000 $top_outputs
 set_output_delay {*}$phase_outside(0) -min 0 $top_outputs
 
 # Scan chains
-# Bits 7 to 0 are the top's chains on shift_ph0, bits 8q+15 to 8q+8 those of quadrant q on shift_ph<q>.
+# Bits 3 to 0 are the top's chains on shift_ph0, and bit q+4 the chain of quadrant q's reset register on
+# shift_ph<q>. Bits 8q+15 to 8q+8 are the chains of quadrant q, also on shift_ph<q>.
 for {set bit 0} {$bit < 40} {incr bit} {
-  set q [expr {$bit < 8 ? 0 : ($bit - 8) / 8}]
+  set q [expr {$bit < 4 ? 0 : $bit < 8 ? $bit - 4 : ($bit - 8) / 8}]
   set_input_delay {*}$phase_outside($q) -max 1000 [get_ports "scan_in\[$bit\]"]
   set_input_delay {*}$phase_outside($q) -min 0 [get_ports "scan_in\[$bit\]"]
   set_output_delay {*}$phase_outside($q) -max 1000 [get_ports "scan_out\[$bit\]"]
