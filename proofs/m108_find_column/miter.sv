@@ -1,4 +1,4 @@
-// Allocator against its mutant 107, from the same power-up state and a reset
+// Allocator against its mutant 108, from the same power-up state and a reset
 module miter (
   input  logic             clk,
   input  logic             rst_n,

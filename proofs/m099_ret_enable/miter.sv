@@ -1,4 +1,4 @@
-// Retention slice and macro against mutant 98, with the slot pattern that the
+// Retention slice and macro against mutant 99, with the slot pattern that the
 // partition's controller gives the slice
 module miter (
   input  logic         clk,

@@ -1,4 +1,4 @@
-// Register file against its mutant 101, with the partitions' and the register
+// Register file against its mutant 102, with the partitions' and the register
 // port's timing as the top gives it in func mode
 module miter (
   input  logic             clk,

@@ -145,8 +145,6 @@ Also open, by our reading of the runs:
   (`tb/maia_quad_column_tally_tb.sv`, run by `make test`) kills it, but the
   sign-off command's mutants check of the partition runs only the block's
   bench and still counts it as a survivor.
-- Mutant 101 is proven equivalent only with `reg_clk` at most 100 MHz. At 111
-  MHz a COMMIT read 10 cycles after a commit exposes it.
 - The saturated variant of finding 18 of the design review is a conservative
   verdict (`NO_REPAIR` for three columns failing together over 20 rows with two
   spare columns, although a repair exists). The model test keeps it visible.
@@ -166,9 +164,9 @@ of `maia_bisr` by the formal proofs in `proofs/`, run with `make proofs`
 | --- | --- |
 | 26, `must_rows[3]` in the tally's `rows_neg_q` | killed by the column tally's unit bench (`tests/function`, 9 of its 32 cases fail on it), and proven unobservable at the top by `proofs/m026_rows_over`. It changes the mask and the summaries only for a sector with more must-repair rows than spare rows, which the allocator ends as ROWS_OVER without reading them |
 | 97, `start` stuck in the load of `rows_left_q` | proven equivalent by `proofs/m097_rows_left` |
-| 98, `op_ret_en` stuck in the retention slice's `en_q` | proven equivalent by `proofs/m098_ret_enable` |
-| 101, `HOLD_SAMPLE` compare inverted for `apply_from_q` | proven equivalent with `reg_clk` at most 100 MHz by `proofs/m101_apply_from` |
-| 107, the column finder's clear of `column` | proven equivalent by `proofs/m107_find_column` |
+| 99, `op_ret_en` stuck in the retention slice's `en_q` | proven equivalent by `proofs/m099_ret_enable` |
+| 102, `HOLD_SAMPLE` compare inverted for `apply_from_q` | proven equivalent with `reg_clk` at most 100 MHz by `proofs/m102_apply_from` |
+| 108, the column finder's clear of `column` | proven equivalent by `proofs/m108_find_column` |
 
 ## Tools
 
