@@ -86,13 +86,13 @@ reason = "rst_n is the data of its clk synchronizer"
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.request_write_q", "u_reg_port.request_address_q", "u_reg_port.request_write_data_q"]
-to = ["u_reg_port.access_write_q", "u_reg_port.access_address_q", "u_reg_port.access_write_data_q"]
+to = ["u_reg_port.access_write", "u_reg_port.access_address", "u_reg_port.access_write_data"]
 reason = "the port's copy of the bus is loaded on the reg_clk edge that raises forward_q and changes only on a new request, which needs the core's acknowledge low; the core loads it on the synchronized forward_q, at least two clk edges later, under either reset"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_file.read_data_q"]
-to = ["u_reg_port.reg_rdata_q"]
+from = ["u_reg_file.access_read_data"]
+to = ["u_reg_port.reg_rdata"]
 reason = "loaded on the core edge that raises the acknowledge, cleared by neither reset, and loaded again only after a new forwarded request, which needs the acknowledge taken; reg_clk takes it on the synchronized acknowledge"
 
 # The chains are stitched by location, so which of the register port's
