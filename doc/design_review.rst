@@ -347,3 +347,40 @@ has not passed.
        only in the test modes).
      - ``signoff run --only crossings`` on R14's top and on R15's
      - passes on both (R15); the whole run passes (R15, R17)
+   * - 30
+     - A core reset during a register access, with ``reg_clk`` at 100 MHz:
+       ``rst_n`` falling between the core's read and the ``reg_clk`` edge that
+       passed the acknowledge gave a read of 0, since the register file's read
+       data were cleared, and the reset of the core side's handshake raised a
+       second ``reg_ack`` after ``reg_req`` had fallen. That second access ran
+       on whatever the master had put on the bus by then (a write of 0x0F0F
+       to ``THRESH`` after reads of ``ID``, or ``ERROR[1]`` from an unmapped
+       index).
+     - serious
+     - ``rst_n`` no longer clears the port's handshake, which ``reg_rst_n``
+       resets on both clocks. The ``reg_clk`` side takes a copy of the bus
+       with the request and passes one acknowledge with the read data. The
+       core carries out one access per request and holds it off while in
+       reset. The interface description gives the outcome by where ``rst_n``
+       falls and the access times in ``reg_clk`` edges.
+     - bench run ``regs``: 213 accesses cut at every ``clk`` edge, with the
+       outcome window and access times checked
+     - passes: the ``regs`` run fails on the released RTL and passes on the
+       repaired one. R18 lays the repaired top out, and it misses the clock
+       slew limit on three pins and flat setup in capture (README, open
+       items)
+   * - 31
+     - The test-mode constraints put every top scan chain on ``shift_ph0``.
+       Chains 4 to 7 are the partition reset registers, clocked by
+       ``shift_ph0`` to ``shift_ph3``, so the same-edge hold of
+       ``scan_in[5]`` to ``[7]`` at their own phase was never timed and
+       ``scan_out[5]`` to ``[7]`` were required against ``shift_ph0``.
+     - medium
+     - Bit ``q + 4`` of ``scan_in`` and ``scan_out`` is timed against
+       ``shift_ph<q>`` in ``capture`` and ``shift``, at both levels and flat.
+     - sign-off timing and flat timing in ``capture`` and ``shift`` at SS and
+       FF
+     - the top's sign-off times the new phases and passes every hold and
+       setup check of capture and shift (R18). Flat timing misses setup in
+       capture at SS by 196.9 ps on ``scan_enable`` into ``u_quad1``'s clock
+       gates, a path that these constraints do not touch (open)

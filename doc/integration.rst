@@ -9,8 +9,11 @@ specification.
 
 Figures come from R17, the release run of release 1.0, whose layouts both
 pass sign-off with the release bars and every own check (commit
-``3711817``), unless another run is named. The views that the chip team
-takes are those of R17.
+``3711817``), unless another run is named. R18 (commit ``270b38f``) adds two
+fixes: a register access cut by ``rst_n`` is acknowledged once with a whole
+value, and the capture and shift constraints time scan chains 4 to 7 against
+their own phase. Its top is not closed yet (open items below), so the
+signed-off views are still those of R17, which lack both fixes.
 
 Outline and pins
 ----------------
@@ -330,7 +333,7 @@ traced in the final netlist. The order changes with every layout run.
 Open items
 ----------
 
-These items of R17 bear on integration.
+These items of R17 and R18 bear on integration.
 
 .. list-table::
    :header-rows: 1
@@ -348,6 +351,11 @@ These items of R17 bear on integration.
      - the block's hold margin inside is small; a chip that times the block
        flat sees the same figure, and one that uses the models should keep
        the margin above at the block's inputs
+   * - R18's top misses the clock slew limit at TT on three clock pins
+       (61.3 ps against 60) and flat setup in capture at SS by 196.9 ps on
+       ``scan_enable`` into ``u_quad1``'s clock gates
+     - R18's views are not for tape-out until both are mended; the capture
+       miss would limit the test clock, not the functional one
 
 Views
 -----

@@ -187,3 +187,13 @@ ideal clocks and placement parasitics.
      - 0 router violations; sign-off DRC pass at both levels
      - partition 21,199 die; top 135,451 die (cell area 2,891.0, hold buffers 7.85%)
      - ``3711817``
+   * - R18
+     - both
+     - both levels again after the register port's repair and the test-mode phases of chains 4 to 7: partition SIGNOFF PASS (R17's layout); top SIGNOFF FAIL on clock slew alone (61.3 ps at TT on 3 pins); flat setup -196.9 ps in capture at SS; every other own check passes; views and record
+     - +64.8 partition, +44.1 top (sign-off); flat -196.9 (capture, SS)
+     - flat -50,666
+     - +4.3 partition, +10.4 top (sign-off); flat +6.9 (func, FF)
+     - 0
+     - 0 router violations; sign-off DRC pass at both levels
+     - partition 21,199 die; top 135,451 die (cell area 2,901.5, hold buffers 6.91%)
+     - ``270b38f``

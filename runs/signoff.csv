@@ -1,28 +1,28 @@
 name,figure,value
-maia_bisr,bench_overlap_cycles,1459
-maia_bisr,bench_overlap_end_ns,3616
-maia_bisr,bench_overlap_start_ns,2158
+maia_bisr,bench_overlap_cycles,1537
+maia_bisr,bench_overlap_end_ns,3516
+maia_bisr,bench_overlap_start_ns,1980
 maia_bisr,bench_search_cycles_per_line,256
-maia_bisr,bench_sector_interval_cycles,20.331
+maia_bisr,bench_sector_interval_cycles,20.236
 maia_bisr,bench_vector_interval_cycles,2
-maia_bisr,cell_area_um2,2891.02
+maia_bisr,cell_area_um2,2901.51
 maia_bisr,core_area_um2,134835
 maia_bisr,die_area_um2,135451
-maia_bisr,excepted_endpoints,130
+maia_bisr,excepted_endpoints,132
 maia_bisr,exceptions,14
-maia_bisr,hold_slack_ns,0.007038
-maia_bisr,max_delays_ns,17.5783
+maia_bisr,hold_slack_ns,0.010414
+maia_bisr,max_delays_ns,11
 maia_bisr,period_ns,1
-maia_bisr,power_mw,102.946
-maia_bisr,setup_slack_ns,0.024202
-maia_bisr,synth_cells,16307
-maia_bisr,timed_endpoints,26377
-maia_bisr,wire_length_um,198190
-maia_quad,bench_overlap_cycles,1459
-maia_quad,bench_overlap_end_ns,3616
-maia_quad,bench_overlap_start_ns,2158
+maia_bisr,power_mw,102.894
+maia_bisr,setup_slack_ns,0.044106
+maia_bisr,synth_cells,16716
+maia_bisr,timed_endpoints,26559
+maia_bisr,wire_length_um,197419
+maia_quad,bench_overlap_cycles,1537
+maia_quad,bench_overlap_end_ns,3516
+maia_quad,bench_overlap_start_ns,1980
 maia_quad,bench_search_cycles_per_line,256
-maia_quad,bench_sector_interval_cycles,20.331
+maia_quad,bench_sector_interval_cycles,20.236
 maia_quad,bench_vector_interval_cycles,2
 maia_quad,cell_area_um2,4432.9
 maia_quad,core_area_um2,20879.3
@@ -31,7 +31,7 @@ maia_quad,excepted_endpoints,0
 maia_quad,exceptions,5
 maia_quad,hold_slack_ns,0.004326
 maia_quad,period_ns,1
-maia_quad,power_mw,20.7248
+maia_quad,power_mw,20.729
 maia_quad,setup_slack_ns,0.064807
 maia_quad,synth_cells,30087
 maia_quad,timed_endpoints,35626

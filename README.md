@@ -8,12 +8,16 @@ summary macros and a 128x64 record buffer) allocates spare rows, spare columns
 and single-bit ECC jointly and sends a repair record with a CRC-16 to the fuse
 controller.
 
-![maia_bisr routed, R17 (the same layout as R16)](runs/R16_bisr_route.png)
+![maia_bisr routed, R18](runs/R18_bisr_route.png)
 
-**Release 1.0** is commit `3711817`. In its release run (R17), from a clean
-checkout, both levels end **SIGNOFF PASS** with the release bars
-(`maia_quad` with 28 checks passed, `maia_bisr` with 29) and every own check
-passes, flat timing across both levels included (see below).
+**Release 1.0** is commit `3711817`, signed off in its release run R17. Since
+then the register port no longer loses a read or repeats an access under a
+core reset, and the test-mode constraints time the top's scan chains 4 to 7
+against their own phase. R18 laid both levels out again with these fixes.
+The partition ends **SIGNOFF PASS**. The top is not closed: its whole run
+fails only the clock slew limit on three clock pins at TT (61.3 ps against
+60), and flat timing misses setup in capture at SS by 196.9 ps. Both are in
+`signoff/pending` and under Open items.
 
 ## Targets
 
@@ -22,29 +26,30 @@ Figures that rest on the macros' typical-only timing views are estimates.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| vector interval while accumulating | at most 2 cycles | 2.0 | R17 (bench `workload`) | `3711817` |
-| search cycles per table line | at most 256 | 256 | R17 (bench `workload`) | `3711817` |
-| die area, `maia_quad` | at most 22,000 um2 | 21,199 um2 (sign-off `goals`) | R17 | `3711817` |
-| die area, `maia_bisr` | at most 137,000 um2 | 135,451 um2 (570.078 x 237.6 um, sign-off `goals`) | R17 | `3711817` |
-| setup and hold, every mode, SS and FF, `maia_quad` | met | met: setup +64.8 ps, hold +4.3 ps (54 of 54 items) | R17 | `3711817` |
-| setup and hold, every mode, SS and FF, `maia_bisr` | met | met: setup +24.2 ps (func, SS), hold +7.0 ps (FF, every mode); 54 of 54 items | R17 | `3711817` |
-| port skew, `maia_quad` | within 50 ps of the mean | 41.9 ps at SS, 33.9 at TT, 29.7 at FF | R17 | `3711817` |
-| port skew, `maia_bisr` | within 50 ps of the mean | 33.2 ps at SS, 29.8 at TT, 27.5 at FF | R17 | `3711817` |
-| slew, capacitance, port buffers | Liberty limits, 320 ps | pass at both levels (19 of 19 items each) | R17 | `3711817` |
-| flat timing across both levels | met | met: hold +2.0 ps (func, FF), +5.3 ps on a fail-vector input; setup +12.4 ps (capture, SS) | R17 (`flat_timing.py`) | `3711817` |
-| SLVT share of cells | at most 32% per level | partition 13.05%, top 11.00% | R17 (`cell_mix.py`) | `3711817` |
-| hold buffers | under 8% of cell area | partition 1.64%, top 7.85% | R17 (`cell_mix.py`) | `3711817` |
-| static IR at 1.25x peak functional power | 3% per rail, both levels together | VDD 12.27 mV (1.95%), VSS 7.96 mV (1.26%) | R17 (`ir_drop.py`) | `3711817` |
-| static IR at 1.25x shift power | 3% per rail, both levels together | VDD 4.17 mV (0.66%), VSS 2.49 mV (0.39%) | R17 (`ir_drop.py`) | `3711817` |
-| static IR at the workload's power (sign-off) | 0.5% partition, 1.9% top | partition VDD 0.45%, VSS 0.24%; top VDD 1.62% (11.3 mV at the record buffer's RAM), VSS 1.39% | R17 | `3711817` |
-| top supply grid connected | every pin | pass (7 of 7) | R17 | `3711817` |
-| DRC and LVS | clean | pass at both levels (the deck on 279 of the top's 1,392 windows and 44 of the partition's 216) | R17 | `3711817` |
-| scan chains shift and capture | every chain | pass at both levels (partition 8 chains, top 40, routed) | R17 (`scan_sim.py`) | `3711817` |
-| no control output unknown after reset | every control output | pass at both levels on RTL and on the routed netlists | R17 (`reset_check.py`) | `3711817` |
-| coverage over all runs | 90% of lines and branches | pass at both levels (sign-off `coverage`) | R17 | `3711817` |
-| surviving mutants | each killed or proven | five proven unobservable at the top by `make proofs` (see below); 26 also killed by the column tally's unit bench | R11 proofs; `tests/function` | `42bba7f`; `f019775` |
-| cells, `maia_quad` (estimate 25,000) | at most 50,000 | 30,087 at synthesis, 31,501 routed | R17 | `3711817` |
-| cells, `maia_bisr` (estimate 15,000) | at most 30,000 | 16,307 at synthesis (sign-off `size`), 19,865 routed | R17 | `3711817` |
+| vector interval while accumulating | at most 2 cycles | 2.0 | R18 (bench `workload`) | `270b38f` |
+| search cycles per table line | at most 256 | 256 | R18 (bench `workload`) | `270b38f` |
+| die area, `maia_quad` | at most 22,000 um2 | 21,199 um2 (sign-off `goals`) | R18 | `5d092e8` |
+| die area, `maia_bisr` | at most 137,000 um2 | 135,451 um2 (570.078 x 237.6 um, sign-off `goals`) | R18 | `270b38f` |
+| setup and hold, every mode, SS and FF, `maia_quad` | met | met: setup +64.8 ps, hold +4.3 ps (54 of 54 items) | R18 | `5d092e8` |
+| setup and hold, every mode, SS and FF, `maia_bisr` | met | met: setup +44.1 ps (func, SS), hold +10.4 ps (func, FF); 54 of 54 items | R18 | `270b38f` |
+| port skew, `maia_quad` | within 50 ps of the mean | 41.9 ps at SS, 33.9 at TT, 29.7 at FF | R18 | `5d092e8` |
+| port skew, `maia_bisr` | within 50 ps of the mean | 43.4 ps at SS, 34.3 at TT, 29.2 at FF | R18 | `270b38f` |
+| slew, capacitance, port buffers | Liberty limits, 320 ps | pass at both levels (19 of 19 items each) | R18 | `270b38f` |
+| clock slew | at most 60 ps at every clock pin | partition pass; **top missed: 61.3 ps at TT on 3 of 3,256 pins** (pending) | R18 | `270b38f` |
+| flat timing across both levels | met | **missed: setup -196.9 ps (capture, SS)**, `scan_enable` into `u_quad1`'s clock gates (pending); hold +6.9 ps (func, FF) | R18 (`flat_timing.py`) | `270b38f` |
+| SLVT share of cells | at most 32% per level | partition 13.05%, top 9.24% | R18 (`cell_mix.py`) | `270b38f` |
+| hold buffers | under 8% of cell area | partition 1.64%, top 6.91% | R18 (`cell_mix.py`) | `270b38f` |
+| static IR at 1.25x peak functional power | 3% per rail, both levels together | VDD 12.17 mV (1.93%), VSS 8.09 mV (1.28%) | R18 (`ir_drop.py`) | `270b38f` |
+| static IR at 1.25x shift power | 3% per rail, both levels together | VDD 4.09 mV (0.65%), VSS 2.54 mV (0.40%) | R18 (`ir_drop.py`) | `270b38f` |
+| static IR at the workload's power (sign-off) | 0.5% partition, 1.9% top | partition VDD 0.45%, VSS 0.24%; top VDD 1.60% (11.2 mV at the record buffer's RAM), VSS 1.40% | R18 | `270b38f` |
+| top supply grid connected | every pin | pass (7 of 7) | R18 | `270b38f` |
+| DRC and LVS | clean | pass at both levels (the deck on 279 of the top's 1,392 windows and 44 of the partition's 216) | R18 | `270b38f` |
+| scan chains shift and capture | every chain | pass at both levels (partition 8 chains, top 40, routed) | R18 (`scan_sim.py`) | `270b38f` |
+| no control output unknown after reset | every control output | pass at both levels on RTL and on the routed netlists | R18 (`reset_check.py`) | `270b38f` |
+| coverage over all runs | 90% of lines and branches | pass at both levels (sign-off `coverage`) | R18 | `270b38f` |
+| surviving mutants | each killed or proven | five proven unobservable at the top by `make proofs` (see below); 26 also killed by the column tally's unit bench | `make proofs` on the repaired RTL; `tests/function` | `5d092e8`; `f019775` |
+| cells, `maia_quad` (estimate 25,000) | at most 50,000 | 30,087 at synthesis, 31,501 routed | R18 | `5d092e8` |
+| cells, `maia_bisr` (estimate 15,000) | at most 30,000 | 16,716 at synthesis, 20,005 routed | R18 | `270b38f` |
 
 The partition is 21% over its cell estimate. The column tallies (two 9-bit
 counters for each of 128 columns) are about 45% of it. `CAND_LINES` moves the
@@ -54,58 +59,73 @@ top by only 218 cells over its accepted range, so the planned 16 is kept.
 
 **Release 1.0 is commit `3711817`.** In R17, `make signoff
 SIGNOFF_FLAGS=--release` ran in a clean checkout of that commit with an empty
-build folder, on 8 threads, in 3 hours 54 minutes: the partition reached its
-views in 56 minutes, the top its final stage after 2 hours 40 minutes, and
-`signoff run --release` ended **SIGNOFF PASS** on `maia_quad` and then on
-`maia_bisr`, followed by every own check, all passing
-(`runs/R17_release.rst`). The commits after it change only records and
-documents.
+build folder, on 8 threads, in 3 hours 54 minutes, and `signoff run
+--release` ended **SIGNOFF PASS** on `maia_quad` and then on `maia_bisr`,
+followed by every own check, all passing (`runs/R17_release.rst`). Its
+hand-off views were built by `make views RUN_NAME=R17` in the release
+checkout.
 
-Closed in R17: setup and hold in every mode at SS and FF at both levels in
-sign-off and flat across both levels, port skew, slew and capacitance, the
-port buffers, DRC and LVS, the supply grid, the sign-off `ir` check at both
-levels, static IR at 1.25 times both workloads, SLVT share and hold-buffer
-area at both levels, the scan chains, the reset check, coverage, area and
-cell counts: every target in the table above.
+## Since release 1.0
 
-Open: no target is missed, and `signoff/pending` is empty, so there is no
-'tool:' row. The margins and weaknesses under Open items stay, the closest
-being the top's hold-buffer area (7.85% against 8%) and flat hold (+2.0 ps),
-which rests on a fixed 30 ps boundary threshold in the top's ECO.
+Two faults of release 1.0 are mended (design review findings 30 and 31):
 
-R17's top is R16's layout: two clean builds at 8 threads (R15 and R17)
-gave the same partition and the same top up to detailed routing, and R17's
-ECO equals the one that R16 ran on R15's routed top (same logs and
-netlists). A new checkout at 8 threads should therefore rebuild this
-layout with `make signoff`; a third build was not run.
+- A core reset during a register access could give a read of 0 and a second
+  `reg_ack` that ran an access on the master's later bus values. `rst_n` no
+  longer clears the register port's handshake (`cc3266e`), and the bench's
+  `regs` run cuts 213 accesses at every `clk` edge (`ab1baf6`).
+- The test-mode constraints timed the top's scan chains 4 to 7 against
+  `shift_ph0`. Each now has its own phase (`3a44b08`).
 
-The hand-off views of release 1.0 are built by `make views RUN_NAME=R17`
-into `build/views/` of the release checkout (39 files, none missing,
-with a manifest of each file's run, commit and checksum). `runs/signoff.csv`
-was renewed by whole runs with `--record` on R17's layouts (`make record`'s
-two commands, started by hand beside the own checks), since the sign-off
-command does not record in a release run.
+R18 built both levels again at `5d092e8` with `make signoff
+SIGNOFF_FLAGS=--record` in the working checkout, on 8 threads
+(`runs/R18_closure.rst`). The partition came out as R17's layout and ends
+**SIGNOFF PASS**. The top's first whole run failed `crossings` on the names of
+two entries, which were renamed (`270b38f`). Its second whole run on the same
+layout ends **SIGNOFF FAIL** with 28 checks passed and only `clocks` failed:
+three clock pins see 61.3 ps of slew at TT against 60 ps. Of the own checks,
+flat timing fails (setup -196.9 ps in capture at SS, from `scan_enable` into
+`u_quad1`'s clock gates) and every other one passes. Both misses are listed
+in `signoff/pending` with their cause, and a scripted ECO on the routed top is
+the planned mend for each. This was not a release run, and no release has
+been made since 1.0.
+
+`make views RUN_NAME=R18` wrote R18's hand-off views (39 files, none
+missing), whose capture and shift SDC carry the new chain phases. Both
+sign-off runs recorded their figures, so `runs/signoff.csv` holds R18's.
 
 ## RTL freeze
 
 The RTL is frozen at commit `171f659`. Later RTL changes need a reason from a
 report, a review finding or a failing test, given in their commit message.
-Since the freeze, only the testbenches changed: the block's bench no longer
-expects `scan_out` low, which holds in the RTL but not in the stitched
-netlists, and a unit bench of the column tally was added.
+Since the freeze the block's bench no longer expects `scan_out` low, which
+holds in the RTL but not in the stitched netlists, a unit bench of the column
+tally was added, and the register port and its reset changed for design
+review finding 30 (`cc3266e`, with the failing bench run in `ab1baf6`).
 
 ## Open items
 
 `signoff/pending` lists what the last whole runs still miss, with figure and
-cause; it is empty. These items are open:
+cause. These items are open:
 
-- Flat hold passes by 2.0 ps (R17) because the top's ECO holds every hold
-  path through a partition pin to 30 ps. That is a fixed margin: R15, with
+- R18's top misses the clock slew limit at TT on three clock pins of
+  `u_reg_file`'s bank clock (61.3 ps against 60). The clock tree stage left
+  the leaf buffer of that net about 70 um from its six sinks, and nothing in
+  the flow mends clock slew after the clock tree.
+- R18's flat timing misses setup in capture at SS by 196.9 ps (TNS
+  -50.7 ns), from `scan_enable` into the clock gates of `u_quad1`'s column
+  tally. R17 read +12.4 ps on the same kind of path, and the top's sign-off,
+  which reads the partition through its views, passes it. The top's leaf
+  buffer ahead of `u_quad1`'s pin drives 24 loads with 177 ps of slew. How
+  much of the change comes from that leaf and how much from the mean arrival
+  of `shift_ph0`, which the input budget refers to, is not traced yet.
+- Flat hold passes by 6.9 ps (R18, 2.0 ps in R17) because the top's ECO
+  holds every hold path through a partition pin to 30 ps. That is a fixed margin: R15, with
   22 ps, missed by 0.3 ps, since the gap between the top's reading through
   the partition's view and flat timing (22.4 ps there) depends on which
   register lies nearest the mean clock arrival in each analysis, and so on
   the layout (`runs/R15_release.rst`). A boundary ECO driven from flat timing
-  would follow it. At 30 ps the top's hold buffers take 7.85% of its 8%.
+  would follow it. At 30 ps the top's hold buffers took 7.85% of its 8% in
+  R17 and take 6.91% in R18.
 - The partition's timing views, and so the block's, carry no on-chip
   variation derate inside the partition (`write_timing_model` leaves the
   SDC's derates out): at FF the hold arc of `fv_bits[37]` is 12.6 ps short
@@ -115,8 +135,8 @@ cause; it is empty. These items are open:
 - The ECO's hold swaps judge setup room only on the paths from the swapped
   cell's output, not on those into it. In R14 this cost the path from
   `fuse_ready` into `u_fuse_tx.skid_data_q[2]` 11.4 ps (+5.9 ps left). In
-  R17 the top's worst setup path is elsewhere (+24.2 ps, inside
-  `u_allocator`).
+  R18 the top's worst setup path is from `fuse_ready` into
+  `u_fuse_tx.fuse_data[21]` (+44.1 ps).
 - The top's stages do not follow the content of the partition's abstract and
   views: a partition routed again leaves the top's placement and clock tree
   as they are, and only the top's final stage (which reads the partition's
@@ -151,6 +171,13 @@ Also open, by our reading of the runs:
 - Columns of eligible singles are never spared to relieve ECC (10 of 300 random
   model sectors repair less well than the exhaustive search).
 - A table of 24 lines has only been searched in a unit run of the allocator.
+- The outcome of a register access cut by `rst_n` is checked against the
+  interface description's window (0 to 3 ns after the edge that starts the
+  access) in the RTL bench only, with ideal clocks. In the layout the window
+  also moves with the `rst_n` synchronizer's input path, which sign-off
+  bounds to one `clk` period, and with the skew between `clk` and `reg_clk`.
+- The bench's new check that `reg_ack` is low on the first edge after
+  `reg_req` falls with `reg_rst_n` was not seen to fail on a bad design.
 - The top's static IR uses RTL register activity. The partition's comes from a
   gate-level run of its routed netlist (`doc/power.rst`).
 
@@ -207,7 +234,7 @@ layouts, since the sign-off command does not record in a release run.
 `make views` builds the hand-off views of both levels (GDS, LEF, Liberty at
 SS, TT and FF, netlists, SPEF, the SDC of every mode, the north pin order, the
 scan chain description and the IR maps) into `build/views/` with a manifest of
-each file's source run, commit and checksum. `doc/integration.rst` tells the
+each file's source run, commit and checksum. The integration notes tell the
 chip team how to place, connect, time and test the block.
 
 ## Layout of the repository
