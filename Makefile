@@ -272,7 +272,7 @@ $(RUN)/10_detail_route.odb: $(RUN)/9_global_route.odb $(call sum,$(FLOW_SCRIPTS)
 	$(OPENROAD) $(FLOW_SCRIPTS)/detail_route.tcl 2>&1 | tee detail_route.log; test $${PIPESTATUS[0]} -eq 0
 
 # Hold ECO on the routed database, for what extraction shows under margin
-$(RUN)/10_eco.odb: $(RUN)/10_detail_route.odb $(call sum,$(FLOW_SCRIPTS)/eco.tcl) $(if $(filter maia_bisr,$(DESIGN)),$(call sum,$(FLOW_SCRIPTS)/eco_delay.tcl) $(call sum,$(FLOW_SCRIPTS)/eco_ends.tcl))
+$(RUN)/10_eco.odb: $(RUN)/10_detail_route.odb $(call sum,$(FLOW_SCRIPTS)/eco.tcl) $(if $(filter maia_bisr,$(DESIGN)),$(call sum,$(FLOW_SCRIPTS)/eco_delay.tcl) $(call sum,$(FLOW_SCRIPTS)/eco_ends.tcl) $(call sum,$(FLOW_SCRIPTS)/eco_drivers.tcl))
 	$(OPENROAD) $(FLOW_SCRIPTS)/eco.tcl 2>&1 | tee eco.log; test $${PIPESTATUS[0]} -eq 0
 
 $(RUN)/11_final.odb: $(RUN)/10_eco.odb $(call sum,$(FLOW_SCRIPTS)/final.tcl) $(if $(QUAD_VIEWS),$(QUAD_VIEWS)/../11_final.gds)

@@ -12,6 +12,7 @@
 # routed again from their guides (below).
 
 source $::env(FLOW_SCRIPTS)/eco_ends.tcl
+source $::env(FLOW_SCRIPTS)/eco_drivers.tcl
 
 # HB cells (RVT) at about 1 fF and 10 to 20 ps of input slew, from the
 # platform's FF and SS Liberty: delay in ps
@@ -115,7 +116,9 @@ set eco_masters {}
 foreach inst [$block getInsts] {
   dict set eco_masters [$inst getName] [[$inst getMaster] getName]
 }
-if {[dict size $eco_ends] > 0 || [llength $slew_left] > 0} {
+set eco_clock_pins [eco_clock_slew_pins]
+set eco_scan_pins [eco_scan_enable_pins]
+if {[dict size $eco_ends] > 0 || [llength $slew_left] > 0 || [llength $eco_clock_pins] > 0 || [llength $eco_scan_pins] > 0} {
   global_route -start_incremental
   # The placer's grid, which insert_buffer legalizes each new cell on; its
   # first use in a session otherwise stops the tool (SIGFPE in
@@ -174,14 +177,16 @@ if {[dict size $eco_ends] > 0 || [llength $slew_left] > 0} {
     repair_design -slew_margin 10
     puts "eco slew: repair_design on [llength $slew_left] nets left over $slew_limit ps, [expr {[llength [$block getInsts]] - $before}] cells added"
   }
+  eco_drive_scan_enable $eco_scan_pins
+  eco_move_clock_leaves $eco_clock_pins
   connect_supplies
 
-  # Only the new and resized cells move
+  # Only the new, resized and moved cells move
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $eco_masters $name]
-        && [dict get $eco_masters $name] eq [[$inst getMaster] getName]} {
+        && [dict get $eco_masters $name] eq [[$inst getMaster] getName] && ![dict exists $eco_moved $name]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
