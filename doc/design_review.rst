@@ -381,6 +381,35 @@ has not passed.
      - sign-off timing and flat timing in ``capture`` and ``shift`` at SS and
        FF
      - the top's sign-off times the new phases and passes every hold and
-       setup check of capture and shift (R18). Flat timing misses setup in
-       capture at SS by 196.9 ps on ``scan_enable`` into ``u_quad1``'s clock
-       gates, a path that these constraints do not touch (open)
+       setup check of capture and shift (R18). Flat timing in capture is
+       finding 32
+   * - 32
+     - ``scan_enable`` reached ``u_quad1``'s pin 355 ps after the top's port
+       at SS, over a detour of about 170 um behind three wire buffers and a
+       leaf of 24 loads, and flat timing missed capture setup into the
+       partition's clock gates by 196.9 ps (R18). The clock tree stage sorts
+       ``scan_enable``'s loads into tiles by each instance's lower left
+       corner, which for a partition lies about 58 um west of its pin. The
+       partition's timing views carry no ``scan_enable`` arc, since they are
+       written in ``func``, where it is held at 0, so neither the flow nor the
+       top's sign-off timed the path.
+     - high
+     - The top's ECO gives each partition's ``scan_enable`` pin a buffer right
+       under it, fed by the nearest distribution buffer of the tree. Flat
+       timing stays the only check of the path across the partition's edge.
+     - flat timing (``flat_timing.py``) in ``capture`` and ``shift`` at SS and
+       FF
+     - passes in R19: ``u_quad1``'s pin 131 ps after the port, capture setup
+       at SS +74.7 ps on the same path
+   * - 33
+     - The clock tree stage left the leaf buffer of ``u_reg_file``'s first bus
+       bank clock 78 um from its far sinks, which read 61.3 ps of slew at TT
+       against the 60 ps limit (R18). Nothing in the flow mended clock slew
+       after the tree.
+     - medium
+     - The top's ECO reads every clock pin at TT on the detailed route and
+       moves each leaf buffer whose sinks exceed 45 ps to the middle of its
+       loads. The flow's extraction read those pins 51.8 ps, so the threshold
+       lies 15 ps under the limit.
+     - sign-off ``clocks``
+     - passes in R19: worst clock slew 43.0 ps at TT
