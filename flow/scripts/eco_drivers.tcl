@@ -23,9 +23,10 @@
 # leaf buffer of u_reg_file's bank clock at x = 178.6 um with its six sinks at
 # 100.6 to 147.4 um; the far pins read 61.3 ps (R18). A TT session lists the
 # leaf buffers whose sinks read more than 45 ps, and each one moves to the
-# middle of its load pins, which halves its longest wire. The flow's
-# extraction reads about 10 ps less than sign-off's on such a wire: 51.8 ps
-# on the same database for R18's 61.3.
+# middle of its load pins, which halves its longest wire. The session reads
+# the detailed route, before the ECO routes every net again from its guides:
+# R18's far pins read 51.8 ps there, and 61.3 ps in sign-off after that
+# reroute, so the threshold lies 15 ps under the limit.
 
 set eco_clock_slew_threshold 45.0
 set eco_scan_pin_master BUFx12_ASAP7_75t_R
