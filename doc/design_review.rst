@@ -409,7 +409,8 @@ has not passed.
      - medium
      - The top's ECO reads every clock pin at TT on the detailed route and
        moves each leaf buffer whose sinks exceed 45 ps to the middle of its
-       loads. The flow's extraction read those pins 51.8 ps, so the threshold
-       lies 15 ps under the limit.
+       loads. It reads the detailed route, before the ECO routes every net
+       again: there R18's far pins read 51.8 ps, so the threshold lies 15 ps
+       under the limit.
      - sign-off ``clocks``
      - passes in R19: worst clock slew 43.0 ps at TT

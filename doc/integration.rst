@@ -12,8 +12,10 @@ pass sign-off with the release bars and every own check (commit
 ``3711817``), unless another run is named. R18 (commit ``270b38f``) adds two
 fixes: a register access cut by ``rst_n`` is acknowledged once with a whole
 value, and the capture and shift constraints time scan chains 4 to 7 against
-their own phase. Its top is not closed yet (open items below), so the
-signed-off views are still those of R17, which lack both fixes.
+their own phase. R19 (layout at ``d6488c1``, the top's sign-off at
+``1c6e333``) closes R18's top with an ECO: both levels end SIGNOFF PASS and
+every own check passes, flat timing included. R19's views carry both fixes
+but come from no release run; the views of release 1.0 are R17's.
 
 Outline and pins
 ----------------
@@ -333,7 +335,7 @@ traced in the final netlist. The order changes with every layout run.
 Open items
 ----------
 
-These items of R17 and R18 bear on integration.
+These items of R17 to R19 bear on integration.
 
 .. list-table::
    :header-rows: 1
@@ -344,18 +346,20 @@ These items of R17 and R18 bear on integration.
        variation derate from inside (see timing at chip level)
      - the chip should keep a hold margin at the block's inputs or time the
        block flat
-   * - The block's own flat timing passes hold at FF by 2.0 ps (+5.3 ps on
-       the fail-vector inputs), because its ECO holds every path through a
+   * - The block's own flat timing passes hold at FF by 6.9 ps in R19 (2.0 ps
+       in R17, +5.3 ps on the fail-vector inputs), because its ECO holds every path through a
        partition pin to 30 ps as read through the partition's models; with
        22 ps (R15) flat timing missed by 0.3 ps
      - the block's hold margin inside is small; a chip that times the block
        flat sees the same figure, and one that uses the models should keep
        the margin above at the block's inputs
-   * - R18's top misses the clock slew limit at TT on three clock pins
-       (61.3 ps against 60) and flat setup in capture at SS by 196.9 ps on
-       ``scan_enable`` into ``u_quad1``'s clock gates
-     - R18's views are not for tape-out until both are mended; the capture
-       miss would limit the test clock, not the functional one
+   * - The partition's Liberty models carry no ``scan_enable`` arc (they are
+       written in ``func``), so a reading of the block through them does not
+       time ``scan_enable`` into the partitions. The block's flat timing does:
+       capture setup at SS +74.7 ps on that path (R19)
+     - none for a chip that times the block through its own models; a chip
+       that times the block from its netlists and the partition's models
+       should time ``scan_enable`` flat
 
 Views
 -----

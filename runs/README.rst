@@ -197,3 +197,13 @@ ideal clocks and placement parasitics.
      - 0 router violations; sign-off DRC pass at both levels
      - partition 21,199 die; top 135,451 die (cell area 2,901.5, hold buffers 6.91%)
      - ``270b38f``
+   * - R19
+     - both
+     - R18's routed top through the ECO stage again with ``eco_drivers.tcl`` (partition ``scan_enable`` pins on buffers of their own, clock leaves moved to their loads); final stage and views. Partition SIGNOFF PASS (R17's layout); top SIGNOFF PASS; every own check passes, flat timing included; views and record
+     - +64.8 partition, +42.5 top (sign-off); flat +46.9 (func, SS), +74.7 (capture, SS)
+     - 0
+     - +4.3 partition, +8.4 top (sign-off); flat +6.9 (func, FF)
+     - 0
+     - 0 router violations; sign-off DRC pass at both levels
+     - partition 21,199 die; top 135,451 die (cell area 2,902.1, hold buffers 6.91%)
+     - ``d6488c1`` (layout, partition sign-off), ``1c6e333`` (top sign-off)

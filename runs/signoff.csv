@@ -5,19 +5,19 @@ maia_bisr,bench_overlap_start_ns,1980
 maia_bisr,bench_search_cycles_per_line,256
 maia_bisr,bench_sector_interval_cycles,20.236
 maia_bisr,bench_vector_interval_cycles,2
-maia_bisr,cell_area_um2,2901.51
+maia_bisr,cell_area_um2,2902.11
 maia_bisr,core_area_um2,134835
 maia_bisr,die_area_um2,135451
 maia_bisr,excepted_endpoints,132
 maia_bisr,exceptions,14
-maia_bisr,hold_slack_ns,0.010414
+maia_bisr,hold_slack_ns,0.008406
 maia_bisr,max_delays_ns,11
 maia_bisr,period_ns,1
-maia_bisr,power_mw,102.894
-maia_bisr,setup_slack_ns,0.044106
+maia_bisr,power_mw,102.901
+maia_bisr,setup_slack_ns,0.042543
 maia_bisr,synth_cells,16716
 maia_bisr,timed_endpoints,26559
-maia_bisr,wire_length_um,197419
+maia_bisr,wire_length_um,197262
 maia_quad,bench_overlap_cycles,1537
 maia_quad,bench_overlap_end_ns,3516
 maia_quad,bench_overlap_start_ns,1980

@@ -8,16 +8,16 @@ summary macros and a 128x64 record buffer) allocates spare rows, spare columns
 and single-bit ECC jointly and sends a repair record with a CRC-16 to the fuse
 controller.
 
-![maia_bisr routed, R18](runs/R18_bisr_route.png)
+![maia_bisr routed, R19](runs/R19_bisr_route.png)
 
 **Release 1.0** is commit `3711817`, signed off in its release run R17. Since
 then the register port no longer loses a read or repeats an access under a
 core reset, and the test-mode constraints time the top's scan chains 4 to 7
-against their own phase. R18 laid both levels out again with these fixes.
-The partition ends **SIGNOFF PASS**. The top is not closed: its whole run
-fails only the clock slew limit on three clock pins at TT (61.3 ps against
-60), and flat timing misses setup in capture at SS by 196.9 ps. Both are in
-`signoff/pending` and under Open items.
+against their own phase. R18 laid both levels out again with these fixes and
+missed clock slew and flat capture setup at the top; R19 mends both with a
+scripted ECO on R18's routed top. In R19 both levels end **SIGNOFF PASS** and
+every own check passes, flat timing included. No release has been made since
+1.0.
 
 ## Targets
 
@@ -26,30 +26,30 @@ Figures that rest on the macros' typical-only timing views are estimates.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| vector interval while accumulating | at most 2 cycles | 2.0 | R18 (bench `workload`) | `270b38f` |
-| search cycles per table line | at most 256 | 256 | R18 (bench `workload`) | `270b38f` |
-| die area, `maia_quad` | at most 22,000 um2 | 21,199 um2 (sign-off `goals`) | R18 | `5d092e8` |
-| die area, `maia_bisr` | at most 137,000 um2 | 135,451 um2 (570.078 x 237.6 um, sign-off `goals`) | R18 | `270b38f` |
-| setup and hold, every mode, SS and FF, `maia_quad` | met | met: setup +64.8 ps, hold +4.3 ps (54 of 54 items) | R18 | `5d092e8` |
-| setup and hold, every mode, SS and FF, `maia_bisr` | met | met: setup +44.1 ps (func, SS), hold +10.4 ps (func, FF); 54 of 54 items | R18 | `270b38f` |
-| port skew, `maia_quad` | within 50 ps of the mean | 41.9 ps at SS, 33.9 at TT, 29.7 at FF | R18 | `5d092e8` |
-| port skew, `maia_bisr` | within 50 ps of the mean | 43.4 ps at SS, 34.3 at TT, 29.2 at FF | R18 | `270b38f` |
-| slew, capacitance, port buffers | Liberty limits, 320 ps | pass at both levels (19 of 19 items each) | R18 | `270b38f` |
-| clock slew | at most 60 ps at every clock pin | partition pass; **top missed: 61.3 ps at TT on 3 of 3,256 pins** (pending) | R18 | `270b38f` |
-| flat timing across both levels | met | **missed: setup -196.9 ps (capture, SS)**, `scan_enable` into `u_quad1`'s clock gates (pending); hold +6.9 ps (func, FF) | R18 (`flat_timing.py`) | `270b38f` |
-| SLVT share of cells | at most 32% per level | partition 13.05%, top 9.24% | R18 (`cell_mix.py`) | `270b38f` |
-| hold buffers | under 8% of cell area | partition 1.64%, top 6.91% | R18 (`cell_mix.py`) | `270b38f` |
-| static IR at 1.25x peak functional power | 3% per rail, both levels together | VDD 12.17 mV (1.93%), VSS 8.09 mV (1.28%) | R18 (`ir_drop.py`) | `270b38f` |
-| static IR at 1.25x shift power | 3% per rail, both levels together | VDD 4.09 mV (0.65%), VSS 2.54 mV (0.40%) | R18 (`ir_drop.py`) | `270b38f` |
-| static IR at the workload's power (sign-off) | 0.5% partition, 1.9% top | partition VDD 0.45%, VSS 0.24%; top VDD 1.60% (11.2 mV at the record buffer's RAM), VSS 1.40% | R18 | `270b38f` |
-| top supply grid connected | every pin | pass (7 of 7) | R18 | `270b38f` |
-| DRC and LVS | clean | pass at both levels (the deck on 279 of the top's 1,392 windows and 44 of the partition's 216) | R18 | `270b38f` |
-| scan chains shift and capture | every chain | pass at both levels (partition 8 chains, top 40, routed) | R18 (`scan_sim.py`) | `270b38f` |
-| no control output unknown after reset | every control output | pass at both levels on RTL and on the routed netlists | R18 (`reset_check.py`) | `270b38f` |
-| coverage over all runs | 90% of lines and branches | pass at both levels (sign-off `coverage`) | R18 | `270b38f` |
+| vector interval while accumulating | at most 2 cycles | 2.0 | R19 (bench `workload`) | `1c6e333` |
+| search cycles per table line | at most 256 | 256 | R19 (bench `workload`) | `1c6e333` |
+| die area, `maia_quad` | at most 22,000 um2 | 21,199 um2 (sign-off `goals`) | R19 | `d6488c1` |
+| die area, `maia_bisr` | at most 137,000 um2 | 135,451 um2 (570.078 x 237.6 um, sign-off `goals`) | R19 | `1c6e333` |
+| setup and hold, every mode, SS and FF, `maia_quad` | met | met: setup +64.8 ps, hold +4.3 ps (54 of 54 items) | R19 | `d6488c1` |
+| setup and hold, every mode, SS and FF, `maia_bisr` | met | met: setup +42.5 ps (func, SS), hold +8.4 ps (func, FF); 54 of 54 items | R19 | `1c6e333` |
+| port skew, `maia_quad` | within 50 ps of the mean | 41.9 ps at SS, 33.9 at TT, 29.7 at FF | R19 | `d6488c1` |
+| port skew, `maia_bisr` | within 50 ps of the mean | 43.6 ps at SS, 34.5 at TT, 29.4 at FF | R19 | `1c6e333` |
+| slew, capacitance, port buffers | Liberty limits, 320 ps | pass at both levels (19 of 19 items each) | R19 | `d6488c1`, `1c6e333` |
+| clock slew | at most 60 ps at every clock pin | pass: partition 27.8 ps, top 43.0 ps at TT (0 of 3,256 pins over) | R19 | `d6488c1`, `1c6e333` |
+| flat timing across both levels | met | met: setup +46.9 ps (func, SS), +74.7 ps in capture at SS on `scan_enable` into `u_quad1`'s clock gates; hold +6.9 ps (func, FF) | R19 (`flat_timing.py`) | `d6488c1` |
+| SLVT share of cells | at most 32% per level | partition 13.05%, top 9.24% | R19 (`cell_mix.py`) | `d6488c1` |
+| hold buffers | under 8% of cell area | partition 1.64%, top 6.91% | R19 (`cell_mix.py`) | `d6488c1` |
+| static IR at 1.25x peak functional power | 3% per rail, both levels together | VDD 12.17 mV (1.93%), VSS 8.09 mV (1.28%) | R19 (`ir_drop.py`) | `d6488c1` |
+| static IR at 1.25x shift power | 3% per rail, both levels together | VDD 4.09 mV (0.65%), VSS 2.55 mV (0.40%) | R19 (`ir_drop.py`) | `d6488c1` |
+| static IR at the workload's power (sign-off) | 0.5% partition, 1.9% top | partition VDD 0.45%, VSS 0.24%; top VDD 1.60% (11.2 mV at the record buffer's RAM), VSS 1.40% | R19 | `d6488c1`, `1c6e333` |
+| top supply grid connected | every pin | pass (7 of 7) | R19 | `1c6e333` |
+| DRC and LVS | clean | pass at both levels (the deck on 279 of the top's 1,392 windows and 44 of the partition's 216) | R19 | `d6488c1`, `1c6e333` |
+| scan chains shift and capture | every chain | pass at both levels, routed: partition 8 chains (R18, the same netlist as R19's), top 40 (R19) | R18, R19 (`scan_sim.py`) | `5d092e8`, `d6488c1` |
+| no control output unknown after reset | every control output | pass at both levels on RTL and on the routed netlists | R19 (`reset_check.py`) | `d6488c1` |
+| coverage over all runs | 90% of lines and branches | pass at both levels (sign-off `coverage`) | R19 | `d6488c1`, `1c6e333` |
 | surviving mutants | each killed or proven | five proven unobservable at the top by `make proofs` (see below); 26 also killed by the column tally's unit bench | `make proofs` on the repaired RTL; `tests/function` | `5d092e8`; `f019775` |
-| cells, `maia_quad` (estimate 25,000) | at most 50,000 | 30,087 at synthesis, 31,501 routed | R18 | `5d092e8` |
-| cells, `maia_bisr` (estimate 15,000) | at most 30,000 | 16,716 at synthesis, 20,005 routed | R18 | `270b38f` |
+| cells, `maia_quad` (estimate 25,000) | at most 50,000 | 30,087 at synthesis, 31,501 routed | R19 | `d6488c1` |
+| cells, `maia_bisr` (estimate 15,000) | at most 30,000 | 16,716 at synthesis, 20,007 routed | R19 | `1c6e333` |
 
 The partition is 21% over its cell estimate. The column tallies (two 9-bit
 counters for each of 128 columns) are about 45% of it. `CAND_LINES` moves the
@@ -79,19 +79,27 @@ Two faults of release 1.0 are mended (design review findings 30 and 31):
 R18 built both levels again at `5d092e8` with `make signoff
 SIGNOFF_FLAGS=--record` in the working checkout, on 8 threads
 (`runs/R18_closure.rst`). The partition came out as R17's layout and ends
-**SIGNOFF PASS**. The top's first whole run failed `crossings` on the names of
-two entries, which were renamed (`270b38f`). Its second whole run on the same
-layout ends **SIGNOFF FAIL** with 28 checks passed and only `clocks` failed:
-three clock pins see 61.3 ps of slew at TT against 60 ps. Of the own checks,
-flat timing fails (setup -196.9 ps in capture at SS, from `scan_enable` into
-`u_quad1`'s clock gates) and every other one passes. Both misses are listed
-in `signoff/pending` with their cause, and a scripted ECO on the routed top is
-the planned mend for each. This was not a release run, and no release has
-been made since 1.0.
+**SIGNOFF PASS**. The top missed the clock slew limit on three clock pins
+(61.3 ps at TT against 60) and flat capture setup at SS by 196.9 ps, from
+`scan_enable` into `u_quad1`'s clock gates (design review findings 32 and
+33).
 
-`make views RUN_NAME=R18` wrote R18's hand-off views (39 files, none
-missing), whose capture and shift SDC carry the new chain phases. Both
-sign-off runs recorded their figures, so `runs/signoff.csv` holds R18's.
+R19 mends both in the top's ECO stage, which now sources `eco_drivers.tcl`
+(`d6488c1`): each partition's `scan_enable` pin gets a buffer right under it,
+fed by the nearest distribution buffer of the tree, and each clock leaf
+buffer whose sinks read more than 45 ps at TT moves to the middle of its
+loads (`runs/R19_closure.rst`). Only the top's ECO, final stage and views
+were built again, with `make route-bisr` on 8 threads, from R18's detailed
+route. The partition's sign-off (`d6488c1`) and the top's (`1c6e333`) were
+whole runs with `--record`, and both end **SIGNOFF PASS**. Every own check,
+run at `d6488c1`, passes: flat timing reads capture setup at SS +74.7 ps on the path that
+missed, and its worst setup is +46.9 ps (func, SS). `make views
+RUN_NAME=R19` wrote R19's hand-off views (39 files, none missing), and
+`runs/signoff.csv` holds R19's figures. This was not a release run.
+
+`eco_drivers.tcl` changed after R19 in one comment (`60286e9`), so
+the next build runs the top's ECO stage again; the layout does not depend on
+the comment.
 
 ## RTL freeze
 
@@ -104,28 +112,30 @@ review finding 30 (`cc3266e`, with the failing bench run in `ab1baf6`).
 
 ## Open items
 
-`signoff/pending` lists what the last whole runs still miss, with figure and
-cause. These items are open:
+`signoff/pending` is empty: R19's whole runs miss nothing at either level.
+These items are open:
 
-- R18's top misses the clock slew limit at TT on three clock pins of
-  `u_reg_file`'s bank clock (61.3 ps against 60). The clock tree stage left
-  the leaf buffer of that net about 70 um from its six sinks, and nothing in
-  the flow mends clock slew after the clock tree.
-- R18's flat timing misses setup in capture at SS by 196.9 ps (TNS
-  -50.7 ns), from `scan_enable` into the clock gates of `u_quad1`'s column
-  tally. R17 read +12.4 ps on the same kind of path, and the top's sign-off,
-  which reads the partition through its views, passes it. The top's leaf
-  buffer ahead of `u_quad1`'s pin drives 24 loads with 177 ps of slew. How
-  much of the change comes from that leaf and how much from the mean arrival
-  of `shift_ph0`, which the input budget refers to, is not traced yet.
-- Flat hold passes by 6.9 ps (R18, 2.0 ps in R17) because the top's ECO
+- The partitions' timing views carry no `scan_enable` arc, since they are
+  written in `func`, where it is held at 0. The flow and the top's sign-off
+  therefore do not time `scan_enable` into a partition; flat timing does
+  (design review finding 32).
+- The clock tree stage still sorts `scan_enable`'s loads into tiles by each
+  instance's lower left corner, which for a partition lies about 58 um from
+  its pin. The ECO re-drives the partition pins after routing; the tree
+  stage is left as it is, since changing it would lay the top out again from
+  the clock tree.
+- The ECO judges clock slew on the detailed route, before it routes every
+  net again from its guides, and that reroute added 9.5 ps to one clock net
+  in R18. Nothing in the flow reads clock slew after the reroute; sign-off
+  does.
+- Flat hold passes by 6.9 ps (R19 and R18, 2.0 ps in R17) because the top's ECO
   holds every hold path through a partition pin to 30 ps. That is a fixed margin: R15, with
   22 ps, missed by 0.3 ps, since the gap between the top's reading through
   the partition's view and flat timing (22.4 ps there) depends on which
   register lies nearest the mean clock arrival in each analysis, and so on
   the layout (`runs/R15_release.rst`). A boundary ECO driven from flat timing
   would follow it. At 30 ps the top's hold buffers took 7.85% of its 8% in
-  R17 and take 6.91% in R18.
+  R17 and take 6.91% in R19.
 - The partition's timing views, and so the block's, carry no on-chip
   variation derate inside the partition (`write_timing_model` leaves the
   SDC's derates out): at FF the hold arc of `fv_bits[37]` is 12.6 ps short
@@ -135,8 +145,8 @@ cause. These items are open:
 - The ECO's hold swaps judge setup room only on the paths from the swapped
   cell's output, not on those into it. In R14 this cost the path from
   `fuse_ready` into `u_fuse_tx.skid_data_q[2]` 11.4 ps (+5.9 ps left). In
-  R18 the top's worst setup path is from `fuse_ready` into
-  `u_fuse_tx.fuse_data[21]` (+44.1 ps).
+  R19 the top's worst setup path is from `fuse_ready` into
+  `u_fuse_tx.fuse_data[21]` (+42.5 ps).
 - The top's stages do not follow the content of the partition's abstract and
   views: a partition routed again leaves the top's placement and clock tree
   as they are, and only the top's final stage (which reads the partition's
