@@ -366,9 +366,8 @@ has not passed.
      - bench run ``regs``: 213 accesses cut at every ``clk`` edge, with the
        outcome window and access times checked
      - passes: the ``regs`` run fails on the released RTL and passes on the
-       repaired one. R18 lays the repaired top out, and it misses the clock
-       slew limit on three pins and flat setup in capture (README, open
-       items)
+       repaired one. R19's layout of the repaired top ends SIGNOFF PASS and
+       passes flat timing
    * - 31
      - The test-mode constraints put every top scan chain on ``shift_ph0``.
        Chains 4 to 7 are the partition reset registers, clocked by
